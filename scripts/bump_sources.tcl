@@ -2,9 +2,10 @@
 
 # Bump grid
 # Write the [power.sources] lists of the top's sign-off configuration from its M9 straps. Bumps of
-# 16 um stand on a 25 um grid with the rails alternating: the row at y = 20.63 um holds VDD at
-# x = 25 + 50k and VSS at x = 50 + 50k, the row at y = 70.63 um the other way round. Each bump feeds the
-# M9 straps of its rail whose centres lie under it, at its centre and 6 um either side along the strap.
+# 16 um stand on a 25 um grid with the rails alternating, rows from y = 20.63 um every 25 um. The
+# first row holds VDD at x = 25 + 50k and VSS at x = 50 + 50k, and each next row the other way round,
+# so that each rail has a bump every 50 um along a row and along a column. Each bump feeds the M9
+# straps of its rail whose centres lie under it, at its centre and 6 um either side along the strap.
 read_db $::env(BUMP_ODB)
 set block [ord::get_db_block]
 set die [$block getDieArea]
@@ -26,8 +27,9 @@ foreach net_name {VDD VSS} {
 }
 foreach net_name {VDD VSS} {
     set points {}
-    foreach {row_y first} [list 20.63 [expr {$net_name eq "VDD" ? 25 : 50}] 70.63 [expr {$net_name eq "VDD" ? 50 : 25}]] {
-        if {$row_y + 8 > $height} continue
+    for {set row 0} {20.63 + 25 * $row + 8 <= $height} {incr row} {
+        set row_y [expr {20.63 + 25 * $row}]
+        set first [expr {($net_name eq "VDD") == ($row % 2 == 0) ? 25 : 50}]
         for {set centre $first} {$centre <= $width} {incr centre 50} {
           foreach x [dict get $strap_x $net_name] {
             if {abs($x - $centre) > 8 - 0.8} continue
