@@ -21,7 +21,7 @@ set corner $::env(CLOCK_REPORT_CORNER)
 set clock_names $::env(CLOCK_REPORT_CLOCKS)
 set root $::env(PROJECT_ROOT)
 set tile_results [file join $root build attn_tile results asap7 attn_tile eco2]
-set top_results [file join $root build vantaa_attn results asap7 vantaa_attn base]
+set top_results [file join $root build vantaa_attn results asap7 vantaa_attn eco]
 if {[info exists ::env(CLOCK_REPORT_TILE_RESULTS)]} { set tile_results $::env(CLOCK_REPORT_TILE_RESULTS) }
 if {[info exists ::env(CLOCK_REPORT_TOP_RESULTS)]} { set top_results $::env(CLOCK_REPORT_TOP_RESULTS) }
 set tile_spef [file join $tile_results 6_final.spef]
@@ -79,14 +79,20 @@ if {$level ne "tile" && [llength $tiles] != 8} {
 if {$level ne "tile"} { puts "clock report: [llength $tiles] tile instances" }
 
 # Check the parasitics
-# A SPEF of another netlist leaves nets bare and times them with no wire. Only the tree builder's
-# dummy loads, whose outputs stay unconnected, may go without parasitics.
+# A SPEF of another netlist leaves nets bare and times them with no wire. Only drivers with no load
+# may go without parasitics: the tree builder's dummy loads, and tree buffers whose clock gates the
+# hook-up moved to other nets.
 with_output_to_variable text { report_parasitic_annotation -report_unannotated }
 set bare {}
 foreach line [split $text "\n"] {
     if {![regexp {^\s+(\S+)$} $line -> pin_name]} continue
     set pin [get_pins -quiet $pin_name]
-    if {$pin eq "" || [$pin net] ne "NULL"} { lappend bare $pin_name }
+    if {$pin eq ""} { lappend bare $pin_name; continue }
+    set net [$pin net]
+    if {$net eq "NULL"} continue
+    set loads [llength [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]]
+    incr loads [llength [get_ports -quiet -of_objects [get_nets -of_objects $pin]]]
+    if {$loads} { lappend bare $pin_name }
 }
 if {[llength $bare]} {
     fail "$level $corner has [llength $bare] drivers without parasitics, such as [lindex $bare 0]"
