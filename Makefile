@@ -15,6 +15,7 @@ LEVELS := attn_tile vantaa_attn
 TILE_RESULTS := build/attn_tile/results/asap7/attn_tile/base
 TILE_FINAL := build/attn_tile/results/asap7/attn_tile/eco2
 TOP_RESULTS := build/vantaa_attn/results/asap7/vantaa_attn/base
+TOP_FINAL := build/vantaa_attn/results/asap7/vantaa_attn/eco
 TILE_EARLY_VIEWS := build/attn_tile/early_views
 
 # Inputs
@@ -135,19 +136,19 @@ vantaa_attn-route: vantaa_attn-cts
 vantaa_attn-final: vantaa_attn-route attn_tile-views
 	$(STAGE) vantaa_attn final $(TOP_FLOW) $(TILE_FINAL)/6_final.gds $(call stamp,vantaa_attn,route) -- $(TOP_ORFS) do-finish do-gds
 
-# The routed top goes through the scripted ECO rounds into the variants eco and eco2.
+# The routed top goes through one scripted ECO round into the variant eco.
 vantaa_attn-eco: vantaa_attn-final
 	$(STAGE) vantaa_attn eco $(TOP_FLOW) signoff/vantaa_attn.toml $(call stamp,vantaa_attn,final) -- \
-	    env TILE_VIEWS=$(CURDIR)/$(TILE_VIEWS) flow/vantaa_attn/eco_rounds.sh $(patsubst %/base,%,$(TOP_RESULTS)) eco eco2
+	    env TILE_VIEWS=$(CURDIR)/$(TILE_VIEWS) flow/vantaa_attn/eco_rounds.sh $(patsubst %/base,%,$(TOP_RESULTS)) eco
 
 # Hand-off views
-# The routed top leaves its GDS, netlist, SPEF and SDC in its results, and gets its LEF and a Liberty
-# view at each corner here.
-vantaa_attn-views: vantaa_attn-final
-	$(STAGE) vantaa_attn views $(TOP_FLOW) $(call stamp,vantaa_attn,final) -- bash -c ' \
-	    $(TOP_ORFS) $(WRITE_VIEWS) CORNERS=slow && \
-	    $(TOP_ORFS) $(WRITE_VIEWS) CORNERS=fast && \
-	    $(TOP_ORFS) $(WRITE_VIEWS) CORNERS=typ "TYP_LIB_FILES=\$$(TC_NLDM_LIB_FILES) \$$(SRAM_LIBS) $(CURDIR)/$(TILE_VIEWS)/attn_tile_typ.lib"'
+# The top's ECO round leaves its GDS, netlist, SPEF and SDC in the variant eco, which gets its
+# LEF and a Liberty view at each corner here.
+vantaa_attn-views: vantaa_attn-eco
+	$(STAGE) vantaa_attn views $(TOP_FLOW) $(call stamp,vantaa_attn,eco) -- bash -c ' \
+	    $(TOP_ORFS) $(WRITE_VIEWS) CORNERS=slow FLOW_VARIANT=eco && \
+	    $(TOP_ORFS) $(WRITE_VIEWS) CORNERS=fast FLOW_VARIANT=eco && \
+	    $(TOP_ORFS) $(WRITE_VIEWS) CORNERS=typ FLOW_VARIANT=eco "TYP_LIB_FILES=\$$(TC_NLDM_LIB_FILES) \$$(SRAM_LIBS) $(CURDIR)/$(TILE_VIEWS)/attn_tile_typ.lib"'
 
 vantaa_attn-early: vantaa_attn-place
 	signoff run signoff/vantaa_attn.toml -D tile_views=$(TILE_VIEWS) --early $(TOP_RESULTS)/3_place.odb --out build/signoff_early_vantaa_attn
@@ -206,7 +207,7 @@ mutants:
 # The project's own scripts cover what the sign-off command does not measure. Every one runs, and
 # the target fails if any one fails.
 TILE_FINAL_CHECK := FLOORPLAN_CHECK_ODB=$(CURDIR)/$(TILE_FINAL)/6_final.odb RUN_LOG_NAME_STEM=final_check
-TOP_FINAL_CHECK := FLOORPLAN_CHECK_ODB=$(CURDIR)/$(TOP_RESULTS)/6_final.odb RUN_LOG_NAME_STEM=final_check
+TOP_FINAL_CHECK := FLOORPLAN_CHECK_ODB=$(CURDIR)/$(TOP_FINAL)/6_final.odb RUN_LOG_NAME_STEM=final_check
 OWN_CHECKS := \
     "scripts/four_state.sh" \
     "python3 scripts/scan_shift.py attn_tile" \

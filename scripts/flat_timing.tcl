@@ -15,7 +15,7 @@ set corner $::env(FLAT_CORNER)
 set mode $::env(FLAT_MODE)
 set root $::env(PROJECT_ROOT)
 set tile_results [file join $root build attn_tile results asap7 attn_tile eco2]
-set top_results [file join $root build vantaa_attn results asap7 vantaa_attn base]
+set top_results [file join $root build vantaa_attn results asap7 vantaa_attn eco]
 if {[info exists ::env(FLAT_TILE_RESULTS)]} { set tile_results $::env(FLAT_TILE_RESULTS) }
 if {[info exists ::env(FLAT_TOP_RESULTS)]} { set top_results $::env(FLAT_TOP_RESULTS) }
 set sdc_file [file join $root constraints vantaa_attn_$mode.sdc]
@@ -56,13 +56,38 @@ set_propagated_clock [all_clocks]
 # Report
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1
-set setup [sta::worst_slack_cmd max]
-set hold [sta::worst_slack_cmd min]
-set setup_tns [sta::total_negative_slack_cmd max]
-set hold_tns [sta::total_negative_slack_cmd min]
+set all_setup [sta::worst_slack_cmd max]
+set all_hold [sta::worst_slack_cmd min]
 # Print in picoseconds, since sta gives seconds.
-puts [format "flat timing: %s %s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" \
-    $mode $corner [expr {$setup * 1e12}] [expr {$setup_tns * 1e12}] [expr {$hold * 1e12}] [expr {$hold_tns * 1e12}]]
+puts [format "flat timing: %s %s every path, setup WNS %.1f ps, hold WNS %.1f ps" \
+    $mode $corner [expr {$all_setup * 1e12}] [expr {$all_hold * 1e12}]]
+
+# Paths between registers
+# Port budgets count from the mean clock arrival at the top's own port registers. In a flat
+# netlist the tiles' registers join that mean, so at_mean_arrival picks a reference about 170 ps
+# later (run top-eco-1) and every port path reads short. Sign-off judges the port paths at the top,
+# so flat timing judges the paths between registers and macros, where the tiles' real clocks count.
+set starts [all_registers -clock_pins]
+set ends [all_registers -data_pins]
+foreach {check kind} {setup max hold min} {
+    set paths [find_timing_paths -path_delay $kind -from $starts -to $ends -slack_max 0 \
+        -group_path_count 100000 -endpoint_path_count 1]
+    set total 0.0
+    foreach path $paths {
+        set total [expr {$total + [get_property $path slack]}]
+    }
+    # Take the worst of the path groups' worst paths.
+    set slack($check) 1e30
+    foreach path [find_timing_paths -path_delay $kind -from $starts -to $ends -group_path_count 1] {
+        set slack($check) [expr {min($slack($check), [get_property $path slack])}]
+    }
+    set tns($check) $total
+    set misses($check) [llength $paths]
+}
+set setup [expr {$slack(setup) * 1e-12}]
+set hold [expr {$slack(hold) * 1e-12}]
+puts [format "flat timing: %s %s setup WNS %.1f ps TNS %.1f ps (%d endpoints), hold WNS %.1f ps TNS %.1f ps (%d endpoints), between registers" \
+    $mode $corner $slack(setup) $tns(setup) $misses(setup) $slack(hold) $tns(hold) $misses(hold)]
 
 # Verdict
 # Setup counts at the slow corner, and hold at both.

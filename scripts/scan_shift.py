@@ -27,8 +27,8 @@ def fail(text):
 
 
 def results(level):
-    # The tile's final layout is the second ECO round's.
-    variant = "eco2" if level == "attn_tile" else "base"
+    # The tile takes the layout of its second ECO round, the top that of its only one.
+    variant = "eco2" if level == "attn_tile" else "eco"
     return ROOT / "build" / level / "results" / "asap7" / level / variant
 
 
