@@ -325,3 +325,23 @@ holds later runs within 2% of them.
      - 5 markers
      - 4,918.6 (without the macros)
      - *Top routing*
+   * - top-eco-1
+     - ``vantaa_attn``
+     - top-19 through one ECO round and the supply trim, signed off
+     - +1.4 (sign-off, SS)
+     - 0
+     - -29.9 at FF, 162 endpoints
+     - not run
+     - 0 markers
+     - 4,891.1 (sign-off)
+     - *Top ECO*
+   * - top-eco-2
+     - ``vantaa_attn``
+     - second ECO round on top-eco-1, stopped before detailed routing
+     - -88.2 (ECO estimate)
+     - -2,110.3
+     - -14.5 at FF (ECO estimate)
+     - not run
+     - not run
+     - not written
+     - *Top ECO*
