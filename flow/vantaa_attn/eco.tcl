@@ -347,8 +347,10 @@ foreach bterm [$block getBTerms] {
     if {![llength $port_pins]} {
         continue
     }
+    # A hold repair's delay cell at the port serves as its buffer too (49 tile scan ports in run
+    # top-eco-2).
     if {[llength $port_pins] == 1
-        && [string match BUF* [[[[lindex $port_pins 0] getInst] getMaster] getName]]} {
+        && [regexp {^(BUF|HB)} [[[[lindex $port_pins 0] getInst] getMaster] getName]]} {
         continue
     }
     if {$way eq "out"} {
