@@ -205,3 +205,40 @@ The flat sinks count each tile's registers behind its pin.
 The top's spread runs from the core reset synchronizer's last stage, which
 is clocked early on purpose, to the far leaves of the normalizer's gated
 trees.
+
+Flat timing of top-eco-1
+------------------------
+
+``scripts/flat_timing.sh`` links both levels' final netlists and SPEFs flat
+and judges the paths between registers and macros. The figures of every
+path include the port paths, whose budgets a flat netlist shifts, and are
+shown for reference only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup, between registers (ps)
+     - hold, between registers (ps)
+     - every path, setup and hold (ps)
+   * - func
+     - slow
+     - +7.3
+     - +21.7
+     - -99.1, -20.5
+   * - func
+     - fast
+     - +305.6
+     - -29.9, 168 endpoints
+     - +121.0, -29.9
+   * - shift
+     - slow
+     - +665.1
+     - +32.6
+     - +665.1, -2.0
+   * - shift
+     - fast
+     - +824.6
+     - -1.1, 2 endpoints
+     - +824.6, -17.9
