@@ -458,8 +458,7 @@ the core reset's net into ``place5219`` carries 67.0 fF with an 813 ps slew
 and 270.6 ps. Both cross the spine just east of its entrance (x = 148 to
 222 um), where the global route had left its last overflowed gcells. The
 three scan ports that run top-12 had shorted to VDD were moved by the global
-route hook before routing. The layout is pictured in
-``doc/pictures/top_routed.png``.
+route hook before routing.
 
 Sign-off of run top-19 (``build/signoff_vantaa_attn_final``, the run that
 had reported when the work stopped) reads setup -133.1 ps at SS in func on
@@ -468,8 +467,8 @@ had reported when the work stopped) reads setup -133.1 ps at SS in func on
 IR drop 3.67% on VSS and 3.52% on VDD at the west edge SRAMs. Placement,
 structure, equivalence, crossings, grid, power, parasitics, corners,
 exceptions, constraints, gate-level simulation, macros, the RTL match and
-LVS passed, so the shorts of run top-12 are gone. Flat timing of the routed
-top with both tiles' netlists and SPEFs reads setup -146.6 ps and hold
--14.9 ps at SS in func. The next step is an ECO round on the routed
-database against sign-off's parasitics, whose slew repair rebuffers the
-detoured nets.
+LVS passed, so the shorts of run top-12 are gone. The run went on after
+the work stopped, and DRC (on 188 of 936 windows) and the levels check
+passed too. Flat timing of the routed top with both tiles' netlists and
+SPEFs reads setup -146.6 ps and hold -14.9 ps at SS in func, with the port
+paths in. The ECO round that followed is recorded in *Top ECO*.
