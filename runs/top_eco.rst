@@ -146,8 +146,9 @@ signoff/vantaa_attn.toml``, eight jobs) reads:
 
 The SRAM clock buffers took the four registers beside the SRAMs under the
 60 ps clock slew limit, but the buffer for ``u_key_memory_a`` landed on the
-row above the macro, which the grid feeds only along its rails, and it reads
-44 mV of VDD drop.
+row above the macro, which the grid feeds only along its rails. That row
+reads 44 mV of VDD drop (6.28%) along its whole length over the key and
+value SRAMs, and the south edge strip reads 3.00%.
 
 A second round (run top-eco-2) on the parasitics of top-eco-1 found hold at
 -29.6 ps and setup at +2.9 ps, repaired hold to -14.5 ps by its own estimate,
