@@ -27,7 +27,7 @@ TILE_FINAL := $(BUILD_DIR)/attn_tile/results/asap7/attn_tile/eco2
 TOP_RESULTS := $(BUILD_DIR)/vantaa_attn/results/asap7/vantaa_attn/base
 # The top's final variant is the last ECO round's. A further round by hand on a finished build
 # (ECO_FIRST_SOURCE in flow/vantaa_attn/eco_rounds.sh) is taken up with TOP_FINAL_VARIANT=VARIANT.
-TOP_FINAL_VARIANT ?= eco2
+TOP_FINAL_VARIANT ?= eco4
 export TOP_FINAL_VARIANT
 TOP_FINAL := $(BUILD_DIR)/vantaa_attn/results/asap7/vantaa_attn/$(TOP_FINAL_VARIANT)
 TILE_EARLY_VIEWS := $(BUILD_DIR)/attn_tile/early_views
@@ -65,7 +65,7 @@ TOP_PLACE_FLOW := $(TOP_BASE_FLOW) flow/vantaa_attn/place.tcl flow/vantaa_attn/p
     flow/common/scan_stitch.tcl flow/common/scan_trace.tcl
 TOP_CTS_FLOW := $(TOP_BASE_FLOW) $(addprefix flow/vantaa_attn/,clock_tree.tcl clock_trunk.tcl clock_tree_repair.tcl)
 TOP_ROUTE_FLOW := $(TOP_BASE_FLOW) flow/vantaa_attn/global_route.tcl flow/vantaa_attn/pin_fix.tcl
-TOP_ECO_FLOW := $(TOP_ROUTE_FLOW) $(addprefix flow/vantaa_attn/,eco.tcl eco_rounds.sh supply_trim.tcl)
+TOP_ECO_FLOW := $(TOP_ROUTE_FLOW) $(addprefix flow/vantaa_attn/,eco.tcl eco_rounds.sh)
 TOP_VIEWS_FLOW := $(TOP_BASE_FLOW) flow/common/write_views.tcl
 
 # Tile views for the top
@@ -214,14 +214,17 @@ vantaa_attn-route: vantaa_attn-cts
 vantaa_attn-final: vantaa_attn-route
 	$(STAGE) vantaa_attn final $(TOP_BASE_FLOW) $(TILE_VIEWS)/6_final.gds $(call stamp,vantaa_attn,route) -- $(TOP_ORFS) do-finish do-gds
 
-# The routed top goes through two scripted ECO rounds into the variants eco and eco2, against the
-# final tile. The second repairs what the first one's new cells cost once routed (run top-eco-4).
+# The routed top goes through four scripted ECO rounds into the variants eco to eco4, against the
+# final tile. Each repairs what the round before cost once routed. The signed-off top of the
+# outline with edge strips needed four (runs top-eco-3 to top-eco-6). A round whose source meets
+# every target already passes it on unchanged.
+TOP_ECO_ROUNDS := eco eco2 eco3 eco4
 vantaa_attn-eco: vantaa_attn-final attn_tile-views
 	$(STAGE) vantaa_attn eco $(TOP_ECO_FLOW) signoff/vantaa_attn.toml $(call stamp,vantaa_attn,final) $(call stamp,attn_tile,views) -- \
-	    env TILE_VIEWS=$(CURDIR)/$(TILE_FINAL_VIEWS) flow/vantaa_attn/eco_rounds.sh $(patsubst %/base,%,$(TOP_RESULTS)) eco eco2
+	    env TILE_VIEWS=$(CURDIR)/$(TILE_FINAL_VIEWS) flow/vantaa_attn/eco_rounds.sh $(patsubst %/base,%,$(TOP_RESULTS)) $(TOP_ECO_ROUNDS)
 
 # Hand-off views
-# The top's ECO rounds leave its GDS, netlist, SPEF and SDC in the variant eco2, which gets its
+# The top's ECO rounds leave its GDS, netlist, SPEF and SDC in the variant eco4, which gets its
 # LEF and a Liberty view at each corner here.
 vantaa_attn-views: vantaa_attn-eco
 	$(STAGE) vantaa_attn views $(TOP_VIEWS_FLOW) $(call stamp,vantaa_attn,eco) -- bash -c ' \

@@ -22,7 +22,7 @@ set clock_names $::env(CLOCK_REPORT_CLOCKS)
 set root $::env(PROJECT_ROOT)
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build"}]
 set tile_results [file join $root $build_dir attn_tile results asap7 attn_tile eco2]
-set top_results [file join $root $build_dir vantaa_attn results asap7 vantaa_attn eco2]
+set top_results [file join $root $build_dir vantaa_attn results asap7 vantaa_attn eco4]
 if {[info exists ::env(CLOCK_REPORT_TILE_RESULTS)]} { set tile_results $::env(CLOCK_REPORT_TILE_RESULTS) }
 if {[info exists ::env(CLOCK_REPORT_TOP_RESULTS)]} { set top_results $::env(CLOCK_REPORT_TOP_RESULTS) }
 set tile_spef [file join $tile_results 6_final.spef]

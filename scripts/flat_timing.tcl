@@ -16,7 +16,7 @@ set mode $::env(FLAT_MODE)
 set root $::env(PROJECT_ROOT)
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build"}]
 set tile_results [file join $root $build_dir attn_tile results asap7 attn_tile eco2]
-set top_results [file join $root $build_dir vantaa_attn results asap7 vantaa_attn eco2]
+set top_results [file join $root $build_dir vantaa_attn results asap7 vantaa_attn eco4]
 if {[info exists ::env(FLAT_TILE_RESULTS)]} { set tile_results $::env(FLAT_TILE_RESULTS) }
 if {[info exists ::env(FLAT_TOP_RESULTS)]} { set top_results $::env(FLAT_TOP_RESULTS) }
 set sdc_file [file join $root constraints vantaa_attn_$mode.sdc]

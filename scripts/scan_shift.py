@@ -28,7 +28,7 @@ def fail(text):
 
 def results(level):
     # Take the tile's second ECO round, and the top's final variant.
-    variant = os.environ.get("TOP_FINAL_VARIANT", "eco2") if level == "vantaa_attn" else "eco2"
+    variant = os.environ.get("TOP_FINAL_VARIANT", "eco4") if level == "vantaa_attn" else "eco2"
     return ROOT / os.environ.get("BUILD_DIR", "build") / level / "results" / "asap7" / level / variant
 
 

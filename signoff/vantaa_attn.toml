@@ -10,7 +10,7 @@ patience = 3
 [vars]
 tile_views = "build/attn_tile/results/asap7/attn_tile/eco2"
 top_results = "build/vantaa_attn/results/asap7/vantaa_attn"
-top_variant = "eco2"
+top_variant = "eco4"
 
 [files]
 synth = "$top_results/base/1_2_yosys.v"

@@ -144,6 +144,35 @@ proc report_eco_figures {stage} {
 }
 report_eco_figures before
 
+# Finish a clean round early
+# After the first round, a source that meets setup and hold at both corners, has no slew or
+# capacitance miss and no router marker passes on unchanged, so that make can run a fixed number
+# of rounds without routing the same layout again. The first round always runs, since it also
+# rebuilds the SRAM clock pins and the register clock nets.
+set source_markers -1
+if {[env_var_exists_and_non_empty ECO_SOURCE_DRC] && [file readable $::env(ECO_SOURCE_DRC)]} {
+    set source_drc [open $::env(ECO_SOURCE_DRC) r]
+    set source_markers [llength [regexp -all -inline {violation type} [read $source_drc]]]
+    close $source_drc
+}
+set source_clean [expr {[file tail $source_dir] ne "base" && $source_markers == 0
+    && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0}]
+foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    if {[sta::worst_slack_scene $scene max] < 0 || [sta::worst_slack_scene $scene min] < 0} {
+        set source_clean 0
+    }
+}
+if {$source_clean} {
+    puts "eco: [file tail $source_dir] meets every target of the round, so it passes on unchanged"
+    file copy -force $::env(ECO_SOURCE_DRC) [file join $::env(REPORTS_DIR) eco_route_drc.rpt]
+    orfs_write_db [file join $::env(RESULTS_DIR) 6_1_fill.odb]
+    write_sdc -no_timestamp [file join $::env(RESULTS_DIR) 6_1_fill.sdc]
+    file copy -force [file join $::env(RESULTS_DIR) 6_1_fill.sdc] [file join $::env(RESULTS_DIR) 6_final.sdc]
+    puts "eco: wrote 6_1_fill.odb and 6_1_fill.sdc in $::env(RESULTS_DIR)"
+    exit 0
+}
+
 proc pin_centre {iterm} {
     set box [$iterm getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]

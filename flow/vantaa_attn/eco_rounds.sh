@@ -72,16 +72,4 @@ CHECK
     source=$variant
     source_drc=$work_home/reports/asap7/vantaa_attn/$variant/eco_route_drc.rpt
 done
-# Supply stubs
-# In the outline with edge strips, the router leaves spacing markers between the M5 supply stubs of
-# the south edge strip and two tile scan pins. The stubs that the last round's markers name are
-# taken out of its layout, which is then reported and streamed again. The abutted outline has no
-# edge strips, so its grid stays as pdngen drew it.
-if [ "${OUTLINE:-strips}" = strips ]; then
-    echo "top eco: supply stubs of $source"
-    $orfs run RUN_SCRIPT="$root/flow/vantaa_attn/supply_trim.tcl" FLOW_VARIANT=$source \
-        WORK_HOME="$work_home" TILE_VIEWS="$tile_views" RUN_LOG_NAME_STEM=5_supply_trim \
-        TRIM_ODB="$results/$source/6_1_fill.odb" TRIM_DRC="$source_drc" TRIM_OUT="$results/$source/6_1_fill.odb"
-    $orfs do-6_report do-gds FLOW_VARIANT=$source WORK_HOME="$work_home" TILE_VIEWS="$tile_views"
-fi
 echo "top eco: $results/$source holds the final top"

@@ -170,6 +170,71 @@ proc spread_pins {names layers edge from to length} {
         $count $layers $edge $from $to [llength $slots]]
 }
 
+# Supply stubs under the tiles' scan pins
+# The grid lands each edge strip's rails on the M6 pair above them by M5 stubs 5.4 um apart. A tile
+# scan pin on the outer edge comes down to its port on the die edge in a straight M5 line, so any
+# stub on that line left an M5 spacing marker after routing (three markers at two pins in run
+# top-eco-4). Such stubs go here, with their via stacks, before any pin or wire is placed. Each rail
+# keeps its other stubs.
+if {$::env(TILE_EDGE_STRIP) > 0} {
+    set strip_depth [ord::microns_to_dbu $::env(TILE_EDGE_STRIP)]
+    # Keep one M5 width and spacing clear on either side of each pin.
+    set stub_clearance [ord::microns_to_dbu 0.048]
+    set stub_length [ord::microns_to_dbu 1.0]
+    set stubs {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $::env(TILE_MASTER)} continue
+        foreach iterm [$inst getITerms] {
+            if {![string match scan_* [[$iterm getMTerm] getName]]} continue
+            set pin_box [$iterm getBBox]
+            if {[$pin_box yMin] > $strip_depth + $stub_length && [$pin_box yMax] < [$die yMax] - $strip_depth - $stub_length} continue
+            set pin_layer [[[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer] getName]
+            # Take only stubs in the strip on the pin's own side.
+            if {[$pin_box yMin] < [$die yMax] / 2} {
+                set strip_low [$die yMin]
+                set strip_high [expr {[$die yMin] + $strip_depth}]
+            } else {
+                set strip_low [expr {[$die yMax] - $strip_depth}]
+                set strip_high [$die yMax]
+            }
+            foreach supply {VDD VSS} {
+                foreach swire [[$block findNet $supply] getSWires] {
+                    foreach box [$swire getWires] {
+                        if {[$box isVia] || [[$box getTechLayer] getName] ne $pin_layer} continue
+                        if {max([$box xMax] - [$box xMin], [$box yMax] - [$box yMin]) >= $stub_length} continue
+                        if {[$box yMin] < $strip_low || [$box yMax] > $strip_high} continue
+                        if {[$box xMax] + $stub_clearance <= [$pin_box xMin] || [$box xMin] - $stub_clearance >= [$pin_box xMax]} continue
+                        dict set stubs $box [list $supply $swire [$inst getName]/[[$iterm getMTerm] getName]]
+                    }
+                }
+            }
+        }
+    }
+    set removed_vias 0
+    dict for {stub owner} $stubs {
+        lassign $owner supply swire pin_name
+        set sx0 [$stub xMin]
+        set sy0 [$stub yMin]
+        set sx1 [$stub xMax]
+        set sy1 [$stub yMax]
+        puts [format "Pins: %s stub at (%.3f %.3f) - (%.3f %.3f) removed under %s" $supply \
+            [ord::dbu_to_microns $sx0] [ord::dbu_to_microns $sy0] [ord::dbu_to_microns $sx1] [ord::dbu_to_microns $sy1] $pin_name]
+        # Take the stub's via stack and metal patches, and keep every rail and strap.
+        foreach box [$swire getWires] {
+            if {$box eq $stub} continue
+            if {![$box isVia] && max([$box xMax] - [$box xMin], [$box yMax] - [$box yMin]) >= $stub_length} continue
+            set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+            set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {$cx >= $sx0 && $cx <= $sx1 && $cy >= $sy0 && $cy <= $sy1} {
+                odb::dbSBox_destroy $box
+                incr removed_vias
+            }
+        }
+        odb::dbSBox_destroy $stub
+    }
+    puts "Pins: [dict size $stubs] supply stubs removed under tile scan pins, with $removed_vias vias and patches"
+}
+
 # Tile scan ports
 # Scan bits 13 and up run straight to a tile's scan pins. Where those stand on the tile's outer edge,
 # each port sits on the die edge right across the edge strip from its tile pin, on the same layer.
