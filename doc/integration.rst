@@ -10,14 +10,16 @@ beat formats and registers are in *Vantaa-ATTN specification* and
 *Vantaa-ATTN interface*. These notes give what you need to place it in the
 chip, clock it, reset it, test it and feed it power.
 
-The notes describe the design as signed off in runs tile-eco-4 and
-top-eco-4 (*Runs*, *Rebuild*). Both runs ended in ``SIGNOFF PASS`` before
-the outline joined the limits as die area goals. The top has since gone
-through two more ECO rounds against the tile boundary's hold (run
-top-eco-6, *Tile boundary hold*), whose sign-off ends in ``SIGNOFF OPEN``
-with only the die area goal open (86,200 um2 against 81,600 um2). Its
-timing figures are within 2% of top-eco-4's, except hold at FF (+4.5 ps)
-and setup at SS (+19.4 ps). *Open misses* gives what is still open. A
+The notes describe the design of release 1.0, built by one ``make
+signoff`` run from a clean checkout (runs tile-eco-r2 and top-eco-r4,
+*Release build*). The tile ends in ``SIGNOFF PASS`` and the top in
+``SIGNOFF OPEN`` with only the die area goal open (86,200 um2 against
+81,600 um2), at +2.7 ps of setup at SS and +5.0 ps of hold at FF. The
+rebuilt tile equals the tile of run tile-eco-4 in every sign-off figure.
+Figures that name run top-eco-4 were read on the top of the build before
+the release, whose sign-off ended in ``SIGNOFF PASS`` before the outline
+joined the limits as goals. The release top's own figures are in *Release
+build* where they differ. *Open misses* gives what is still open. A
 figure taken from the specification is a target, and every measured figure
 names the run that made it.
 
@@ -447,12 +449,12 @@ the two levels need not coincide.
    * - ``vantaa_attn``
      - 2.0%
      - 1.71% (12.0 mV), in ``u_key_memory_a``
-     - 1.99% (13.9 mV), on the rail below the query SRAMs at the west edge
-     - top-eco-4 sign-off
+     - 1.81% (12.7 mV), in ``u_key_memory_a``
+     - top-eco-r4 sign-off
    * - sum
      - 3.0%
      - 2.59%
-     - 2.65%
+     - 2.47%
      -
 
 The power below was measured at TT on the bench's sustained workload, with

@@ -500,3 +500,46 @@ holds later runs within 2% of them.
      - not run
      - 4,291 after the tree
      - *Abutted outline*
+   * - tile-r1
+     - ``attn_tile``
+     - release build by ``make signoff`` on a clean clone, detailed route,
+       fill, GDS
+     - -18.5 (ECO estimate on sign-off's parasitics)
+     - -82.7
+     - +3.9 at FF (ECO estimate)
+     - 0
+     - 0 (router)
+     - 4,882
+     - *Release build*
+   * - tile-eco-r1, tile-eco-r2
+     - ``attn_tile``
+     - the two ECO rounds of the release build, signed off (``SIGNOFF PASS
+       attn_tile: 27 passed``)
+     - +7.5 (sign-off, SS)
+     - 0
+     - +6.0 (FF)
+     - not reported
+     - 0
+     - 4,860.6 (sign-off)
+     - *Release build*
+   * - top-r1
+     - ``vantaa_attn``
+     - release build on tile-r1's routed views, detailed route, fill, GDS
+     - -46.1 (ECO estimate on sign-off's parasitics)
+     - -319.6
+     - -11.4 at FF (ECO estimate)
+     - 0
+     - 0 (router)
+     - not reported
+     - *Release build*
+   * - top-eco-r1 to top-eco-r4
+     - ``vantaa_attn``
+     - the four ECO rounds of the release build on tile-eco-r2's views; the
+       fourth passed its source on unchanged
+     - +2.7 (sign-off, SS)
+     - 0
+     - +5.0 (FF)
+     - not reported
+     - 0
+     - 4,488.7 (sign-off)
+     - *Release build*

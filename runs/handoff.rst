@@ -257,3 +257,17 @@ Open points
 - The committed pin orders are those of the present outline. A build of the
   abutting outline fails the pin order check until its orders are written
   again with ``make pin-order``.
+
+Release build
+-------------
+
+``make handoff`` ran once more on the release build (*Release build*), on
+the tile of run tile-eco-r2 and the top of run top-eco-r4, and collected 14
+files a level. Its first pin order check failed, since the pins hook now
+removes ten supply stubs in the edge strips and five tile scan ports moved
+onto the M5 track of their tile pins (for example ``scan_in[55]`` from
+356.796 to 356.700 um on the north edge). The top's pin order in
+``doc/pin_order/`` was written again from top-eco-r4 with ``make
+pin-order``, and the check and the collection then passed. Every file came
+from the database that its sign-off run read, and the top's manifest names
+that run's verdict (``OPEN``, for the die area goal).
