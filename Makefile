@@ -16,6 +16,9 @@ export BUILD_DIR ?= build
 else
 export BUILD_DIR ?= build/$(OUTLINE)
 endif
+# OUTLINE=zoned differs from the abutted outline only in the top's placement, so it builds the
+# abutted tile.
+TILE_OUTLINE := $(if $(filter zoned,$(OUTLINE)),abutted,$(OUTLINE))
 
 # Each stage runs through OpenROAD-flow-scripts on its own, so this make's job server and flags stay out.
 ORFS := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL flow/common/orfs.sh
@@ -123,6 +126,7 @@ signoff: $(addsuffix -signoff,$(LEVELS))
 
 # Tile stages
 .PHONY: $(addprefix attn_tile-,synth floorplan place cts route final eco views early-views placed-views routed-views early check signoff)
+$(addprefix attn_tile-,synth floorplan place cts route final eco views early-views placed-views routed-views): override OUTLINE = $(TILE_OUTLINE)
 attn_tile-synth:
 	$(STAGE) attn_tile synth $(TILE_RTL) $(TILE_SYNTH_FLOW) -- $(ORFS) attn_tile do-yosys-canonicalize do-yosys do-1_synth
 

@@ -440,3 +440,88 @@ OUTLINE=abutted``).
      - The specification's floorplan is updated when the abutted outline
        becomes make's default.
      - specification
+
+
+Review of the two-ended proposal
+--------------------------------
+
+A third arrangement was reviewed against the requirements, the plan and its
+own numbers alone. It kept the abutted die and tiles, put the six input
+memories in a west end 41.44 um wide, and gave the output unit an east end
+19.04 um wide with the statistics memory and the match and output ports.
+The review found that it moves the normalizer's spill to the spine's east
+part at the same density, and the measured net groups confirmed it, so the
+third attempt zoned the spine instead (*Abutted outline*, runs top-z1 and
+top-z2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R7-1
+     - The east end has about 1,647 um2 of rows for the output unit's
+       2,550 um2, so about 1,400 um2 spills over 233 um of spine, about
+       6.0 um2 a micron, as in the failed layouts (6.1).
+     - high
+     - The two-ended outline was not built. The zoned spine keeps the
+       output unit at the west end.
+     - net group counts of top-a2 (*Abutted outline*)
+   * - R7-2
+     - The top's utilization at the abutted die is 54.1% on the routed cell
+       area, and the cells must stay under 4,327 um2 for 53%.
+     - low
+     - No change. The floorplan check holds the top within 5 points of 53%.
+     - floorplan check of run top-z2 (54.0%)
+   * - R7-3
+     - The west end's 1,151 um2 of rows would be 133% full with the feeders,
+       the APB block and the sequencer.
+     - medium
+     - Not built. In the zoned spine the west end and the spine's first
+       240 um hold the logic at 0.75.
+     - run top-z2 (west end 69% full)
+   * - R7-4
+     - 7 x 107.73 um is 754.11 um, so the die is 7.0035:1, and at the exact
+       width the east end could not hold the statistics memory and its
+       channel.
+     - low
+     - No change for the west-end outlines (row R6-4). The floorplan check
+       holds the aspect within 0.2.
+     - floorplan check
+   * - R7-5
+     - The statistics memory's pin channel and value memory b's would face
+       a tile's edge across 2.3 um and 2 um.
+     - medium
+     - Not built.
+     - none
+   * - R7-6
+     - Port registers at both ends of a 700 um trunk risk the 50 ps band of
+       port skew between corners.
+     - medium
+     - Not built. All ports stay at the west end.
+     - none
+   * - R7-7
+     - Splitting the top sends the header's chain lengths, the APB
+       statistics reads and the stall along the whole spine, 70 to 100 nets
+       more at every cut.
+     - high
+     - Measured as 299 nets between the output unit and the west end's
+       units, which rules the two ends out.
+     - net group counts of top-a2 (*Abutted outline*)
+   * - R7-8
+     - The plan still puts the tile's scan pins on its outer edge, while the
+       abutted tile has them at the west end of its spine edge.
+     - low
+     - As row R6-11, the specification's floorplan changes when an abutted
+       outline becomes make's default.
+     - specification
+   * - R7-9
+     - The output unit's power would sit at the die's east edge, fed from
+       one side.
+     - low
+     - Not built.
+     - none

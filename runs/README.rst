@@ -543,3 +543,24 @@ holds later runs within 2% of them.
      - 0
      - 4,488.7 (sign-off)
      - *Release build*
+   * - top-z1
+     - ``vantaa_attn``
+     - abutted outline with a zoned spine (``OUTLINE=zoned``), density 0.75,
+       global route on tile-a1's views at four threads
+     - -45.9 after the tree
+     - -63.6 after the tree
+     - -3.1 after the tree
+     - 6,617
+     - not run
+     - not measured
+     - *Abutted outline*
+   * - top-z2
+     - ``vantaa_attn``
+     - as top-z1 without the spine's extra M6 supply pair, global route
+     - -49.0 after the tree
+     - -121.0 after the tree
+     - -3.0 after the tree
+     - 3,649
+     - not run
+     - 54.0% utilization after the tree
+     - *Abutted outline*

@@ -266,13 +266,206 @@ at 53% about 2,000 um2 of wide datapath must stand in the spine, which has
 no tracks to spare for it. The goal and the routability therefore pull
 against each other in this floorplan. Neither the target density nor the
 spine's extra M6 pair brought the overflow near zero. This is the second attempt at 53% (the first varied the spine
-height, review rows R4-1 and R5-4). The signed-off outline stays make's
-default, and ``signoff/pending`` keeps the top's die area and utilization
-rows.
+height, review rows R4-1 and R5-4).
 
-A third attempt has to give the top's logic room without area. However
-the tiers stand, the west end keeps about 2,700 um2 of rows beside the
-SRAMs and their channels, so the room must come from the spine: fewer bus
-nets in it or fewer cells in the top, both of which change the frozen RTL,
-or signal routing on M8, which the plan keeps for the supply. None was
-tried.
+Third attempt, a zoned spine
+----------------------------
+
+The third attempt keeps the abutted outline's die, tiles, SRAM tiers and
+pins, and orders the top's placement by the spine's traffic. You build it
+with ``make OUTLINE=zoned``, in ``build/zoned/``, on the abutted tile.
+
+Demand by net group
+~~~~~~~~~~~~~~~~~~~
+
+Each net of the placed top-a2 was counted at every spine cut that its pins
+straddle, with repair buffers traced back to the real endpoints. The
+broadcast serves tile pins from x = 65 to 742 um. The RTL chains the drain
+from column 3 to column 0, whose merge register feeds the normalizer, so
+the drain joins the spine at column 0's drain pins (x = 170 to 231 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - nets crossing the cut (top-a2, placed)
+     - x = 62
+     - 150
+     - 250
+     - 350
+     - 450
+     - 550
+     - 650
+     - 740
+   * - broadcast
+     - 69
+     - 131
+     - 127
+     - 123
+     - 119
+     - 116
+     - 51
+     - 4
+   * - drain
+     - 3
+     - 5
+     - 103
+     - 69
+     - 65
+     - 81
+     - 66
+     - 19
+   * - normalizer, its own nets
+     - 110
+     - 211
+     - 154
+     - 156
+     - 98
+     - 0
+     - 0
+     - 0
+   * - other
+     - 170
+     - 15
+     - 18
+     - 14
+     - 7
+     - 8
+     - 2
+     - 0
+   * - total
+     - 352
+     - 362
+     - 402
+     - 362
+     - 289
+     - 205
+     - 119
+     - 23
+
+Two ends were considered and not built. An east end beside the last tile
+column would take the output unit, but the output unit keeps 299 nets to
+the west end's units (117 to the APB block, 74 from the drain's merge at
+column 0, 46 to the sequencer, 46 to the feeders and 16 to the spine
+stages). Those would cross every cut on top of the broadcast and the drain,
+at least 460 nets a cut against about 500 tracks. The east end would also
+hold only about 1,540 um2 of rows for the output unit's 2,550 um2. A review
+of the proposal came to the same result (*Design review*, rows R7-1 to
+R7-9). The normalizer fenced to the spine's east part fails the same way,
+since its drain input and its outputs all point west.
+
+Zones
+~~~~~
+
+The west end and the spine's first 240 um (x < 300.48 um) hold the top's
+logic at a density of 0.75. East of that, global placement is kept out of
+the spine's middle rows, and only the four rows along each tile edge stay
+open for the bus stages, the drain merges and their repeaters. Run top-z2
+also leaves out the spine's extra M6 supply pair, which frees 12 M6
+tracks. Both runs read the abutted tile's routed views at four threads, and
+their synthesis is that of top-a2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - placement overflow
+     - setup after the tree (ps)
+     - global route overflow (M2, M3, M4, M5, M6, M7)
+   * - top-a2
+     - abutted, density 0.62
+     - 0.0994
+     - -5.4
+     - 6,722 (1,087, 3,272, 274, 618, 847, 624)
+   * - top-z1
+     - zoned, density 0.75, spine pair kept
+     - 0.197 (diverged, reverted)
+     - -45.9
+     - 6,617 (1,220, 2,862, 424, 930, 810, 371)
+   * - top-z2
+     - zoned, spine pair left out
+     - 0.0971
+     - -49.0
+     - 3,649 (458, 1,718, 243, 399, 531, 300)
+
+The utilization after the tree is 54.0% in top-z2, counted over every
+cell's footprint, and the floorplan check passes (west end 69% full, spine
+32%). The flow's own repair after global routing stopped in both runs on 65
+wire buffers that it could not place on detoured routes (``DPL-0036``, as in
+top-a2), so the timing at global route was read with
+``SKIP_INCREMENTAL_REPAIR=1``. It is dominated by detours (top-z2 -559.8 ps,
+a broadcast net of 91.5 fF). The router's overflow also does not settle
+over its iterations (top-z2 read 1,698, 1,039 and 3,829 at iterations 10,
+20 and 30, and keeps the last).
+
+.. list-table::
+   :header-rows: 1
+
+   * - nets crossing the cut (placed)
+     - x = 62
+     - 150
+     - 200
+     - 250
+     - 350
+     - 450
+     - 550
+   * - top-a2
+     - 352
+     - 362
+     - 367
+     - 402
+     - 362
+     - 289
+     - 205
+   * - top-z2
+     - 363
+     - 352
+     - 440
+     - 368
+     - 278
+     - 235
+     - 208
+
+.. image:: ../doc/pictures/top_zoned_placed.png
+   :width: 100%
+
+The zones move the overflow from x = 200 to 400 um to x = 61 to 243 um, at
+most 32 horizontal tracks short per gcell column in top-z2. There the spine
+carries the broadcast to columns 0 and 1 (about 130 nets), the
+normalizer's own nets (130 to 227, since about 1,670 um2 of it still
+stands in the spine) and the drain from column 0's merge to the
+normalizer's input buffer (47 to 75 nets). Moving the input buffer east to
+the merge would replace the 65 drain nets with its own 150 outputs, so this
+order is already the best that a line allows. No placement of this RTL's
+normalizer in a 9.99 um spine brings the peak under about 390 nets, about
+30 tracks more than the spine has beside the cells' pin access.
+
+Three attempts at 53%
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - runs
+     - best result
+   * - spine height, west end as signed off
+     - top-7 to top-10 (review rows R4-1, R5-4)
+     - 40.5% routed at 86,200 um2 (top-eco-6)
+   * - abutted outline, all logic by density
+     - top-a1, top-a2
+     - 2,148 overflows (study on top-a1, spine pair left out)
+   * - abutted outline, zoned spine
+     - top-z1, top-z2
+     - 3,649 overflows on the routed tile's views (top-z2)
+
+The limit is the top's cell area. It is 4,479 um2 routed against the
+plan's estimate of about 1,950 um2, and the normalizer alone takes about
+2,080 um2. At 81,600 um2 the area outside the tiles is fixed, and the west
+end's rows beside the SRAMs hold about 2,700 um2 however the tiers stand,
+so about 1,700 um2 of the normalizer must stand in the spine, where the
+broadcast and the drain already take most of the tracks. Only a smaller
+output unit (an RTL change after freeze) or a taller spine (more area than
+the goal) removes the shortfall. The signed-off outline therefore stays
+make's default, and ``signoff/pending`` keeps both rows with these figures.
+The static IR drop of the spine without its extra pair was not measured.

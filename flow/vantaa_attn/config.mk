@@ -58,8 +58,10 @@ export SRAM_CHANNEL = 2.0
 # north tier under the KV and query ports. The value memories and the output unit's statistics
 # memory share the south tier beside the match and output ports, which leaves 21 um of rows east of
 # it for the reducer and the output framer.
+# The zoned outline has the abutted outline's die, tiles, SRAM tiers and pins, and differs in
+# placement alone (see Placement below).
 OUTLINE ?= strips
-ifeq ($(OUTLINE),abutted)
+ifneq ($(filter abutted zoned,$(OUTLINE)),)
 export TILE_EDGE_STRIP = 0
 export WEST_END_LEAST_COLUMN = 0
 export SRAM_NORTH_TIER = *query_memory_a/* *query_memory_b/* *key_memory_a/* *key_memory_b/*
@@ -88,8 +90,14 @@ export ROW_LEAST_WIDTH = 2.0
 # Power grid
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 # A second M6 pair runs near the spine's north edge, clear of the north tiles.
+# The zoned outline leaves it out, because its 12 M6 tracks are wanted for the buses and the
+# normalizer's wires where they share the spine's first 250 um. The spine then keeps the two pairs
+# of the regular pitch, and global route overflowed 3,649 times instead of 6,617 (runs top-z2 and
+# top-z1). The static IR drop of the spine without the pair has not been measured.
 ifeq ($(OUTLINE),abutted)
 export SPINE_SUPPLY_PAIR_OFFSET = 57.6
+else ifeq ($(OUTLINE),zoned)
+export SPINE_SUPPLY_PAIR_OFFSET =
 else
 export SPINE_SUPPLY_PAIR_OFFSET = 58.544
 endif
@@ -111,6 +119,21 @@ export MAX_ROUTING_LAYER = M7
 # global route overflowed 3,276 times at 0.70 on the placed tile's views and 6,722 times at 0.62 on
 # the routed tile's (runs top-a1 and top-a2, *Abutted outline*).
 export PLACE_DENSITY = 0.62
+# The zoned outline splits the spine by its traffic. The drain joins the broadcast in the spine at
+# the first column's drain pins (x = 170 to 231 um), and from there to the east end about 200 bus
+# nets cross every cut of the spine, against about 130 west of it (run top-a2, placed). The spine's
+# first 240 um, with the west end, hold the top's logic, while further east only the rows along the
+# tile edges stay open for the bus stages, the drain merges and their repeaters. The logic then
+# packs into the west end and the first column's stretch at a higher density, instead of drawing the
+# normalizer out along the bus. The overflow then sits over the first 250 um of the spine instead of
+# x = 200 to 400 um, about 30 horizontal tracks short at its worst (runs top-z1 and top-z2).
+ifeq ($(OUTLINE),zoned)
+export PLACE_DENSITY = 0.75
+export SPINE_LOGIC_LENGTH = 240
+export SPINE_BUS_OPEN_ROWS = 4
+else
+export SPINE_LOGIC_LENGTH = 0
+endif
 
 # Global placement is timing-driven only. The routability mode's estimate counts the tiles' blocked
 # M1 to M6 as overflow, so it saw 82% of its bins overflowed, inflated cells round after round and
@@ -121,7 +144,7 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export GLOBAL_PLACEMENT_ARGS = -max_phi_coef 1.03
 # The first 40 um of the spine are kept free of logic for the buses that enter it. The abutted
 # outline needs that stretch for the west end's logic.
-ifeq ($(OUTLINE),abutted)
+ifneq ($(filter abutted zoned,$(OUTLINE)),)
 export SPINE_MOUTH_KEEPOUT = 0
 else
 export SPINE_MOUTH_KEEPOUT = 40

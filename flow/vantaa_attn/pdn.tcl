@@ -21,7 +21,9 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offse
 if {$::env(TILE_EDGE_STRIP) > 0} {
     add_pdn_stripe -grid top -layer M6 -width 0.16 -spacing 0.096 -pitch 110.16 -offset 0.29 -starts_with POWER
 }
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 200 -offset $::env(SPINE_SUPPLY_PAIR_OFFSET)
+if {$::env(SPINE_SUPPLY_PAIR_OFFSET) ne ""} {
+    add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 200 -offset $::env(SPINE_SUPPLY_PAIR_OFFSET)
+}
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.2 -pitch 9.6 -offset 1.6
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 4.0 -extend_to_boundary

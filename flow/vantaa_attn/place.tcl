@@ -40,27 +40,47 @@ foreach inst [$block getInsts] {
 }
 puts "Placement: $halos macro halos blocked"
 
+# Spine extent
+# Find the first tile column and the tile edges either side of the spine.
+set first_column [$die xMax]
+set spine_low [$die yMin]
+set spine_high [$die yMax]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(TILE_MASTER)} continue
+    set box [$inst getBBox]
+    set first_column [expr {min($first_column, [$box xMin])}]
+    if {[$box yMin] < ([$die yMin] + [$die yMax]) / 2} {
+        set spine_low [expr {max($spine_low, [$box yMax])}]
+    } else {
+        set spine_high [expr {min($spine_high, [$box yMin])}]
+    }
+}
+
 # Spine mouth
 # Keep global placement out of the spine's first stretch east of the west end, where the broadcast
 # and drain buses enter the spine. With logic placed there, global routing overflowed about 200
 # gcells between x = 95 and 140 um (run top-8).
 if {$::env(SPINE_MOUTH_KEEPOUT) > 0} {
-    set first_column [$die xMax]
-    set spine_low [$die yMin]
-    set spine_high [$die yMax]
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne $::env(TILE_MASTER)} continue
-        set box [$inst getBBox]
-        set first_column [expr {min($first_column, [$box xMin])}]
-        if {[$box yMin] < ([$die yMin] + [$die yMax]) / 2} {
-            set spine_low [expr {max($spine_low, [$box yMax])}]
-        } else {
-            set spine_high [expr {min($spine_high, [$box yMin])}]
-        }
-    }
     set mouth_end [expr {$first_column + [ord::microns_to_dbu $::env(SPINE_MOUTH_KEEPOUT)]}]
     set blockage [odb::dbBlockage_create $block $first_column $spine_low $mouth_end $spine_high]
     $blockage setSoft
     puts [format "Placement: spine mouth blocked from %.2f to %.2f um" \
         [ord::dbu_to_microns $first_column] [ord::dbu_to_microns $mouth_end]]
+}
+
+# Bus zone
+# Keep global placement out of the spine's middle rows east of its logic zone, where the drain has
+# joined the broadcast. The rows along each tile edge stay open, since the bus stages, the drain
+# merges and their repeaters serve the tile pins on those edges. The blockage is soft, so that
+# repair and the clock tree may still legalize cells into it.
+if {$::env(SPINE_LOGIC_LENGTH) > 0} {
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set open_band [expr {[ord::microns_to_dbu $::env(MACRO_KEEPOUT_Y)] + $::env(SPINE_BUS_OPEN_ROWS) * $row_height}]
+    set zone_start [expr {$first_column + [ord::microns_to_dbu $::env(SPINE_LOGIC_LENGTH)]}]
+    set blockage [odb::dbBlockage_create $block $zone_start [expr {$spine_low + $open_band}] \
+        [$die xMax] [expr {$spine_high - $open_band}]]
+    $blockage setSoft
+    puts [format "Placement: spine bus zone from %.2f um, rows %.2f to %.2f um blocked" \
+        [ord::dbu_to_microns $zone_start] [ord::dbu_to_microns [expr {$spine_low + $open_band}]] \
+        [ord::dbu_to_microns [expr {$spine_high - $open_band}]]]
 }
