@@ -192,7 +192,9 @@ Both rails now peak at the same SRAM's supply pins, and the top keeps
 Own checks
 ----------
 
-``make own-checks`` ran at the end of the same ``make signoff``.
+``make own-checks`` ran at the end of the same ``make signoff`` and ended
+in ``own-checks: 2 failed``, so the run's make exited with an error after
+both sign-off runs had finished.
 
 .. list-table::
    :header-rows: 1
@@ -215,9 +217,9 @@ Own checks
      - FAIL on the top's utilization (40.5% against 53%, listed in
        ``signoff/pending``), pass on every other item (SLVT 26.0%)
    * - flat timing
-     - func at SS passes (setup +7.5 ps, hold +20.3 ps between registers), the other three runs were still going when this record was written
+     - pass in every mode at both corners, between registers and macros: setup +7.5 ps at SS, hold +5.0 ps (func) and +5.1 ps (shift) at FF
    * - clock report
-     - not yet run when this record was written
+     - pass for the tile, the top and flat at both corners
 
 The pin order check compared the routed top with ``doc/pin_order/``
 written from top-eco-6. The pins hook now removes ten supply stubs in the
