@@ -11,17 +11,25 @@ beat formats and registers are in *Vantaa-ATTN specification* and
 chip, clock it, reset it, test it and feed it power.
 
 The notes describe the design of release 1.0, built by one ``make
-signoff`` run from a clean checkout (runs tile-eco-r2 and top-eco-r4,
-*Release build*). The tile ends in ``SIGNOFF PASS`` and the top in
-``SIGNOFF OPEN`` with only the die area goal open (86,200 um2 against
-81,600 um2), at +2.7 ps of setup at SS and +5.0 ps of hold at FF. The
-rebuilt tile equals the tile of run tile-eco-4 in every sign-off figure.
-Figures that name run top-eco-4 were read on the top of the build before
-the release, whose sign-off ended in ``SIGNOFF PASS`` before the outline
-joined the limits as goals. The release top's own figures are in *Release
-build* where they differ. *Open misses* gives what is still open. A
-figure taken from the specification is a target, and every measured figure
-names the run that made it.
+signoff`` run from a clean checkout of commit b9be1b8 (*Release build*).
+Its final tile is run tile-eco-r2 and its final top is run top-eco-r4. The
+tile ends in ``SIGNOFF PASS`` and the top in ``SIGNOFF OPEN`` with only the
+die area goal open (86,200 um2 against 81,600 um2), at +2.7 ps of setup at
+SS and +5.0 ps of hold at FF.
+
+Every measured figure in these notes was read on runs tile-eco-r2 and
+top-eco-r4. The timing, clock arrival, skew, recovery, power and IR figures
+come from the two sign-off reports. The clock arrival at the tiles'
+registers, the chain lengths, the scan shift simulation, the slice report
+and the utilization come from ``make own-checks`` in the same build. The
+outline, Liberty and hand-off figures were read in the files that the build
+wrote. The slack of each port interface in *Ports* was read after the
+build, on the release top with the sign-off run's parasitics. The rebuilt
+tile equals the tile of run tile-eco-4, the last tile before the
+release, in every sign-off figure, and its abstract and Liberty views are
+the same files. *Open misses* gives what is still open. A figure taken from
+the specification is a target, and every measured figure names the run
+that made it.
 
 Placement in the chip
 ---------------------
@@ -49,8 +57,9 @@ Outline figures
 Every figure that depends on the outline stands in this table and nowhere
 else in these notes. Positions are in um from the unit's south-west corner.
 Tile frame positions are from the tile's own south-west corner, unrotated.
-They were read from the layout of run top-eco-4 and the abstract of run
-tile-eco-4, and a pin's position is the centre of its shape.
+They were read from the layout of run top-eco-r4 and the abstract of run
+tile-eco-r2, and a pin's position is the centre of its shape. The bump grid
+is the one that the sign-off run of top-eco-r4 fed.
 
 .. list-table::
    :header-rows: 1
@@ -211,11 +220,60 @@ the north.
    * - tile, outer edge
      - ``scan_in[i]`` beside ``scan_out[i]``, for i = 0 to 11
 
-The sign-off run of top-eco-4 met every port budget. Its least input setup
-slack was +11.7 ps at SS, on ``kv_data[26]``, so the KV port has no margin
-beyond its 500 ps. Its least output setup slack was +228.8 ps at SS, on
-``kv_ready``, and its least port hold slack +12.2 ps at SS, on
-``scan_in[11]`` in ``func``.
+The sign-off run of top-eco-r4 met every port budget. Its least input setup
+slack was +2.7 ps at SS, on ``kv_data[39]``, so the KV port has no margin
+beyond its 500 ps, and the query port has +4.0 ps beyond its 450 ps. The
+table gives the least slack of each interface in ``func``, setup at SS and
+hold at FF, where each is least, with the port that has it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - input setup, SS
+     - output setup, SS
+     - input hold, FF
+     - output hold, FF
+   * - KV
+     - +2.7 ps (``kv_data[39]``)
+     - +215.6 ps (``kv_ready``)
+     - +24.8 ps (``kv_data[22]``)
+     - +64.6 ps (``kv_ready``)
+   * - query
+     - +4.0 ps (``query_valid``)
+     - +333.3 ps (``query_ready``)
+     - +23.3 ps (``query_data[7]``)
+     - +67.9 ps (``query_ready``)
+   * - match flags
+     - +64.2 ps (``match_valid``)
+     - +332.5 ps (``match_ready``)
+     - +34.2 ps (``match_flags[11]``)
+     - +75.4 ps (``match_ready``)
+   * - output
+     - +45.9 ps (``out_ready``)
+     - +272.6 ps (``out_valid``)
+     - +30.9 ps (``out_ready``)
+     - +56.7 ps (``out_data[1]``)
+   * - APB3
+     - +4,239.6 ps (``apb_paddr[2]``)
+     - +4,475.8 ps (``apb_pready``)
+     - +8.7 ps (``apb_pwdata[3]``)
+     - +52.4 ps (``apb_prdata[26]``)
+   * - scan bits
+     - +351.5 ps (``scan_in[92]``)
+     - +386.8 ps (``scan_out[11]``)
+     - +15.9 ps (``scan_in[28]``)
+     - +47.2 ps (``scan_out[4]``)
+
+The sign-off report gives the least input and output setup slack and the
+least output hold slack. It does not give the hold slack of the inputs
+apart, so the table was read with ``scripts/studies/port_slack.tcl`` on the
+database of top-eco-r4 with the sign-off run's SPEF, one session a corner
+(``STUDY_CORNER=slow`` and ``fast``, one thread each). The script's worst
+setup and hold slack over the whole design equal the sign-off report's at
+both corners (+2.7 ps and +20.3 ps at SS, +238.9 ps and +5.0 ps at FF). At
+SS the least hold slack is +29.6 ps at the inputs (``apb_pwdata[3]``) and
++89.8 ps at the outputs (``scan_out[4]``).
 
 Clocks
 ------
@@ -261,32 +319,46 @@ top's registers. Balance the neighbours' registers to that arrival.
      - FF
      - run
    * - ``core_clk``, mean at the top's registers (the budgets' reference)
-     - 569.5 ps
-     - 444.9 ps
-     - 374.3 ps
-     - top-eco-4 sign-off
+     - 561.9 ps
+     - 439.0 ps
+     - 369.5 ps
+     - top-eco-r4 sign-off
    * - ``apb_clk``, mean at the APB registers
-     - 71.4 ps
-     - 53.6 ps
-     - 43.8 ps
-     - top-eco-4 sign-off
+     - 71.8 ps
+     - 53.7 ps
+     - 43.9 ps
+     - top-eco-r4 sign-off
    * - ``core_clk``, port registers off that mean, at most
-     - 40.0 ps
-     - 32.2 ps
-     - 28.3 ps
-     - top-eco-4 sign-off (limit 50 ps)
-   * - ``core_clk``, at the tiles' registers, flat
-     - 785.4 ps
+     - 42.1 ps
+     - 34.9 ps
+     - 31.3 ps
+     - top-eco-r4 sign-off (limit 50 ps)
+   * - ``core_clk``, mean at the tiles' registers, flat
+     - 787.4 ps
      - not measured
-     - 512.1 ps
-     - clock report on top-eco-4
+     - 513.2 ps
+     - clock report on top-eco-r4 and tile-eco-r2
 
 The Liberty views time every port from the clock pin, with the unit's tree
-inside. In the slow view of top-eco-4, ``kv_ready`` leaves 784 ps after the
-``core_clk`` edge at the pin (1.44 fF load), and ``kv_valid`` must be held
-389 ps after it. The fast view gives 485 ps and 283 ps. If you time the unit
-by its views, they carry the tree already, and a neighbour clocked at the
-mean arrival above sees the budgets of *Ports*.
+inside. The table gives two ports of the views of top-eco-r4, at the
+smallest load of the output table (1.44 fF). Use the larger of the rising
+and falling figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - ``kv_ready`` after the ``core_clk`` edge, rising and falling
+     - ``kv_valid`` hold after the edge, rising and falling
+   * - slow
+     - 793 ps, 800 ps
+     - 364 ps, 381 ps
+   * - fast
+     - 491 ps, 500 ps
+     - 276 ps, 275 ps
+
+If you time the unit by its views, they carry the tree already, and a
+neighbour clocked at the mean arrival above sees the budgets of *Ports*.
 
 The core reset synchronizer's last stage is clocked ahead of the mean on
 purpose, so that the released reset reaches the far columns within the
@@ -325,8 +397,8 @@ Either reset may be asserted alone in mid-traffic. The core reset's 50 ns
 covers five ``apb_clk`` periods, so the APB side always sees it. The paths
 from the reset pins are bounded to 1 ns (``core_rst_n``) and 10 ns
 (``apb_rst_n``) and have no hold check, so you need not time the resets
-against either clock. Sign-off of top-eco-4 met the recovery check of the
-core synchronizer with +965 ps at SS.
+against either clock. Sign-off of top-eco-r4 met the recovery check of the
+core synchronizer with +961 ps at SS.
 
 Scan
 ----
@@ -359,9 +431,10 @@ flops within one partition and one clock, and has its own ``scan_in`` and
      - 382
      - ``core_clk``
 
-The chain lengths are those of run top-eco-4 and run tile-eco-4. Each level's
-results hold the flops of every chain in shift order
-(``vantaa_attn.scan_chains.tsv`` and ``attn_tile.scan_chains.tsv``).
+The chain lengths are those of run top-eco-r4 and run tile-eco-r2, as the
+floorplan checks of ``make own-checks`` counted them. Each level's results
+hold the flops of every chain in shift order (``vantaa_attn.scan_chains.tsv``
+and ``attn_tile.scan_chains.tsv``).
 
 To shift, hold ``test_mode`` and ``scan_en`` at 1 and run both clocks at
 10 ns. The tester's budget is 2.5 ns each way on every scan port. In
@@ -375,8 +448,8 @@ ASAP7's scan flop has only an inverted output, so each chain inverts the
 data at every flop. A chain of odd length (383) returns the pattern inverted
 at its ``scan_out``, and a chain of even length returns it as shifted in.
 The project's scan shift simulation shifted a pattern through all 109 chains
-of the routed top, the tiles' chains included, on top-eco-4 (``make
-own-checks``).
+of the routed top, the tiles' chains included, on top-eco-r4 (``make
+own-checks`` in the release build).
 
 Of the test modes, only shift was signed off. Capture, at speed or slow,
 runs with ``test_mode`` at 1 and ``scan_en`` at 0, and no such mode was
@@ -388,7 +461,8 @@ Power
 The unit has one supply pair, ``VDD`` and ``VSS``. Its abstract gives them as
 M9 straps 1.6 um wide across the full height of the unit, the two nets
 alternating every 4 um, so each net has a strap every 8 um. Connect your
-bumps to these straps.
+bumps to these straps. The abstract also gives each net short pin shapes on
+M1, M2 and M5 to M8 where the unit's grid ends at the die edge.
 
 .. list-table::
    :header-rows: 1
@@ -421,11 +495,11 @@ bumps to these straps.
 The IR figures assume 16 um bumps on a 25 um grid with the rails
 alternating, so each rail has a bump every 50 um along a row and along a
 column (positions in *Outline figures*). Each bump feeds the M9 straps of its
-rail that lie under it. The run fed VDD at 348 points and VSS at 342. The
-analysis is static at TT with the workload's activity, and takes each bump
-as an ideal supply, so the drop in the package and in the chip's grid above
-the bumps is not counted. A bump map that is sparser than this, or offset
-from it, was not analysed.
+rail that lie under it. The sign-off run of top-eco-r4 fed VDD at 348
+points and VSS at 342. The analysis is static at TT with the workload's
+activity, and takes each bump as an ideal supply, so the drop in the
+package and in the chip's grid above the bumps is not counted. A bump map
+that is sparser than this, or offset from it, was not analysed.
 
 The 3% limit on static IR drop is shared out as 1.0% for the tile and 2.0%
 for the top, because their drops add. The tile's analysis feeds it at its M6
@@ -445,7 +519,7 @@ the two levels need not coincide.
      - 1.0%
      - 0.88% (6.2 mV)
      - 0.66% (4.6 mV)
-     - tile-eco-4 sign-off
+     - tile-eco-r2 sign-off
    * - ``vantaa_attn``
      - 2.0%
      - 1.71% (12.0 mV), in ``u_key_memory_a``
@@ -460,8 +534,8 @@ the two levels need not coincide.
 The power below was measured at TT on the bench's sustained workload, with
 activity from a run without cell delays, so glitch power is left out. The
 specification counts 3 mW for each 256x64 SRAM and 2 mW for every other
-SRAM. The sign-off run of top-eco-4 counted each SRAM at its Liberty power in
-the workload (2.82 mW) plus that figure, in the total and in the IR
+SRAM. The sign-off run of top-eco-r4 counted each SRAM at its Liberty power
+in the workload (2.82 mW) plus that figure, in the total and in the IR
 analysis alike.
 
 .. list-table::
@@ -474,27 +548,27 @@ analysis alike.
    * - ``attn_tile``
      - 8
      - 12.92 mW
-     - tile-eco-4 sign-off
+     - tile-eco-r2 sign-off
    * - ``fakeram_256x64``
      - 2
      - 5.82 mW (2.82 mW and 3 mW)
-     - top-eco-4 sign-off
+     - top-eco-r4 sign-off
    * - ``fakeram7_256x32``
      - 4
      - 4.82 mW (2.82 mW and 2 mW)
-     - top-eco-4 sign-off
+     - top-eco-r4 sign-off
    * - ``fakeram7_128x64``
      - 1
      - 4.82 mW (2.82 mW and 2 mW)
-     - top-eco-4 sign-off
+     - top-eco-r4 sign-off
    * - the top's own cells
      - 
      - 8.0 mW
-     - top-eco-4 sign-off
+     - top-eco-r4 sign-off
    * - unit
      - 
      - 147.1 mW
-     - top-eco-4 sign-off
+     - top-eco-r4 sign-off
 
 Power at SS and FF, dynamic IR drop and electromigration were not measured.
 
@@ -515,7 +589,7 @@ Routing layers
    * - ``vantaa_attn``
      - M1 to M7, clock nets on M6 and M7, over the tiles on M7 north to
        south
-     - M1 and M2 rails, M5 to M9 straps, pins on M9
+     - M1 and M2 rails, M5 to M9 straps, pins on M9 and at the die edge
      - none
 
 The top's abstract blocks M1 to M9 over the whole unit. No chip wire can
@@ -538,7 +612,7 @@ SRAM power figures, and are estimates:
 
 * every timing figure of a path that touches an SRAM, at the top and in
   flat timing,
-* the top's power (147.1 mW) and its IR drop (1.71% and 1.99%),
+* the top's power (147.1 mW) and its IR drop (1.71% and 1.81%),
 * the top's Liberty views, which were written with the same SRAM view.
 
 The top's GDS holds the three SRAM masters as empty cells. DRC and LVS took
@@ -549,22 +623,33 @@ Hand-off files
 --------------
 
 ``make handoff`` collects each level's files into ``build/handoff/LEVEL/``
-with a manifest. The table gives where each file comes from. The target and
-its manifest were not run on tile-eco-4 and top-eco-4 for these notes.
+with a manifest. The table gives where each file comes from. For release
+1.0 the target collected the files of runs tile-eco-r2 and top-eco-r4, and
+each manifest names commit b9be1b8, the level's database and its sign-off
+verdict (``PASS`` for the tile, ``OPEN`` for the top). Every file of the
+collection has the checksum that its manifest gives.
+
+The top's pin order in that collection is the file written again from
+top-eco-r4 for the release commit (*Release build*, Own checks), and not
+the file of commit b9be1b8, on which the pin order check had failed. Its
+manifest row gives the right checksum but names a source outside the
+build's checkout, and the working tree that the manifest reports shows no
+change to the pin order.
 
 .. list-table::
    :header-rows: 1
 
    * - file
-     - ``attn_tile`` (tile-eco-4)
-     - ``vantaa_attn`` (top-eco-4)
+     - ``attn_tile`` (tile-eco-r2)
+     - ``vantaa_attn`` (top-eco-r4)
    * - GDS
      - the tile's layout
      - the unit's layout with the tile's GDS merged and the SRAMs empty
    * - LEF
      - abstract, signal pins on M5, supply pins on M6, M1 to M6 blocked
-     - abstract, signal pins on M4 to M7, supply pins on M9, M1 to M9
-       blocked
+     - abstract, signal pins on M4 to M7, supply pins as full-height M9
+       straps with short stubs on M1, M2 and M5 to M8 at the die edge, M1
+       to M9 blocked
    * - netlist
      - routed netlist
      - routed netlist, with the tile and the SRAMs as cells
@@ -581,7 +666,7 @@ its manifest were not run on tile-eco-4 and top-eco-4 for these notes.
        crossings
    * - slice script
      - the script that places the query ring, score path and accumulator
-       ring registers, and the sites it wrote
+       ring registers, the sites it wrote and the slice report script
      - 
    * - pin order
      - spine edge and outer edge
@@ -590,8 +675,10 @@ its manifest were not run on tile-eco-4 and top-eco-4 for these notes.
 ASAP7 has one set of RC rules, so the three SPEF files of a level carry the
 same parasitics. Both levels' SDC files read ``at_mean_arrival`` from the
 sign-off command's own Tcl, so your timer needs that file, or each budget's
-``-clock`` and reference pin set by hand. All 3,937 slice registers of the
-tile lay on their scripted sites after routing (tile-eco-4).
+``-clock`` and reference pin set by hand. The slice report of ``make
+own-checks`` in the release build found all 3,937 slice registers within
+2 um of their scripted sites, none of them off its site, in the tile of run
+tile-eco-r2 and in each of ``u_tile_0`` to ``u_tile_7`` of run top-eco-r4.
 
 Open misses
 -----------
@@ -606,27 +693,31 @@ its best figure.
      - figure
      - reason
    * - ``vantaa_attn:goals:die_area_um2``
-     - 86,200 um2 against at most 81,600 um2 (top-eco-6)
+     - 86,200 um2 against at most 81,600 um2 (top-eco-r4, as in top-eco-6)
      - The edge strips for the tiles' scan pins and a 94.6 um west end. The
-       abutted outline meets the area but does not route yet (*Abutted
-       outline*).
+       abutted outline meets the area but did not route in three attempts
+       (*Abutted outline*).
    * - ``top_utilization``
-     - 40.5% routed against 53% (top-eco-6)
+     - 40.5% routed against 53% (top-eco-r4, as in top-eco-6)
      - The spine of 37 rows is the lowest tried that routes, and no spine
        height reaches 53% at 7:1 with the hardened tile (*Design review*,
-       rows R4-1 and R5-4).
+       rows R4-1 and R5-4). The abutted outline, with or without a spine
+       zoned by traffic, did not route (*Abutted outline*).
 
-Note also these points, which no check fails:
+Note also these points:
 
-* The levels' sign-off results came from separate runs, and the top's
-  rounds after the first started by hand. One ``make signoff`` over both
-  levels from a clean checkout has not run end to end (*Rebuild*).
-* VSS reads 1.99% against the top's 2.0%, on a rail that the grid builder
-  fed from its east end alone. The grid script now keeps that rail's vias
-  (*Rebuild*, Grid at the SRAM halo), but the signed-off top predates it.
+* The release build ran both levels' sign-off and every ECO round from
+  one ``make signoff``, and its make still exited with an error, because
+  two of the project's own checks failed. The pin order check failed on
+  five tile scan ports that had moved by less than 0.1 um, and it passed
+  once the pin order was written again for the release. The top floorplan
+  check failed on the utilization in *Open misses* (*Release build*).
+* Both rails of the top peak at the supply pins of ``u_key_memory_a``
+  (VDD 1.71%, VSS 1.81%), so the top keeps 0.19 points of its 2.0%.
 * The tiles' Liberty views carry no on-chip variation. The top's
   constraints give the tiles' clock pins 10 ps more hold uncertainty to
   stand for it (*Tile boundary hold*). Use the same when you time the
   tiles by their views.
-* DRC ran on 188 of the unit's 936 windows. ASAP7 has no LVS deck, so LVS
-  traced the metal to the cells' pins and extracted no device.
+* DRC of top-eco-r4 ran on 188 of the unit's 936 windows. ASAP7 has no
+  LVS deck, so LVS traced the metal to the cells' pins and extracted no
+  device.
