@@ -229,9 +229,10 @@ vantaa_attn-eco: vantaa_attn-final attn_tile-views
 
 # Hand-off views
 # The top's ECO rounds leave its GDS, netlist, SPEF and SDC in the variant eco4, which gets its
-# LEF and a Liberty view at each corner here.
+# LEF and a Liberty view at each corner here. The stage hashes the final database itself, so that
+# another TOP_FINAL_VARIANT redoes the views.
 vantaa_attn-views: vantaa_attn-eco
-	$(STAGE) vantaa_attn views $(TOP_VIEWS_FLOW) $(call stamp,vantaa_attn,eco) -- bash -c ' \
+	$(STAGE) vantaa_attn views $(TOP_VIEWS_FLOW) $(call stamp,vantaa_attn,eco) $(TOP_FINAL)/6_final.odb -- bash -c ' \
 	    $(TOP_FINAL_ORFS) $(WRITE_VIEWS) CORNERS=slow FLOW_VARIANT=$(TOP_FINAL_VARIANT) && \
 	    $(TOP_FINAL_ORFS) $(WRITE_VIEWS) CORNERS=fast FLOW_VARIANT=$(TOP_FINAL_VARIANT) && \
 	    $(TOP_FINAL_ORFS) $(WRITE_VIEWS) CORNERS=typ FLOW_VARIANT=$(TOP_FINAL_VARIANT) "TYP_LIB_FILES=\$$(TC_NLDM_LIB_FILES) \$$(SRAM_LIBS) $(CURDIR)/$(TILE_FINAL_VIEWS)/attn_tile_typ.lib"'
@@ -324,7 +325,8 @@ OWN_CHECK_CASES := \
     "python3 scripts/scan_shift.py attn_tile --netlist tests/cases/scan_shift/cut_chain.v --chains tests/cases/scan_shift/long_chain.tsv --work $(BUILD_DIR)/own_checks_case_long_chain" \
     "env TILE_VIEWS=$(CURDIR)/$(TILE_FINAL_VIEWS) FLAT_SDC=tests/cases/flat_timing/fast_clock.sdc FLAT_WORK=$(BUILD_DIR)/own_checks_case_flat_timing scripts/flat_timing.sh" \
     "env TILE_VIEWS=$(CURDIR)/$(TILE_FINAL_VIEWS) CLOCK_REPORT_LEVELS=tile CLOCK_REPORT_TILE_SDC=tests/cases/clock_report/clock_on_reset.sdc CLOCK_REPORT_WORK=$(BUILD_DIR)/clock_report_case scripts/clock_report.sh" \
-    "$(MAKE) --no-print-directory pin-order-check PIN_ORDER_LEVELS=attn_tile PIN_ORDER_TILE=tests/cases/pin_order/attn_tile_swapped.txt"
+    "$(MAKE) --no-print-directory pin-order-check PIN_ORDER_LEVELS=attn_tile PIN_ORDER_TILE=tests/cases/pin_order/attn_tile_swapped.txt" \
+    "env RESOLVE_LEVEL=attn_tile RESOLVE_MODE=func RESOLVE_NETLIST=$(TILE_FINAL)/6_final.v RESOLVE_SIGNOFF_RUN=$(BUILD_DIR)/signoff_attn_tile RESOLVE_OUT=$(BUILD_DIR)/own_checks_case_resolve_sdc/attn_tile_func_resolved.sdc RESOLVE_CASE=tests/cases/resolve_sdc/key_valid_late.sed openroad -no_init -no_splash -threads 1 -exit scripts/resolve_sdc.tcl"
 
 own-checks-cases:
 	@missed=0; \
@@ -369,20 +371,36 @@ pin-order-check:
 
 # Hand-off
 # `make handoff` gathers into $(HANDOFF_DIR)/LEVEL each level's GDS, LEF, netlist, Liberty and SPEF
-# at each corner, the SDC of each mode and the pin order, and the tile's slice script. MANIFEST.txt
-# gives every file's source, stage and checksum, the sign-off run and the commit. Each file comes
-# from the database that the level's sign-off run read, and a file that is missing, or that differs
-# from what sign-off read, stops the target.
+# at each corner, the SDC of each mode as written and resolved, the pin order, and the tile's slice
+# script. MANIFEST.txt gives every file's source, stage and checksum, the sign-off run and the
+# commit. Each file comes from the database that the level's sign-off run read, and a file that is
+# missing, or that differs from what sign-off read, stops the target.
 HANDOFF_DIR := $(BUILD_DIR)/handoff
 TILE_SIGNOFF_RUN ?= $(BUILD_DIR)/signoff_attn_tile
 TOP_SIGNOFF_RUN ?= $(BUILD_DIR)/signoff_vantaa_attn
+
+# Resolved SDCs
+# The mode SDCs take their port budgets from the sign-off command's own Tcl, which an integrator
+# does not have. scripts/resolve_sdc.tcl writes each mode's constraints again with every budget's
+# clock and reference pin spelt out, from the final netlist and the sign-off run's slow parasitics.
+# It stops unless a second session, without that Tcl, times the design the same from the file alone.
+HANDOFF_RESOLVE_DIR ?= $(HANDOFF_DIR)/resolve
+RESOLVE_SDC := openroad -no_init -no_splash -threads 1 -exit scripts/resolve_sdc.tcl
+comma := ,
+
+# Resolve one mode's budgets: level, mode, netlist, sign-off run folder
+handoff_resolve = env RESOLVE_LEVEL=$(1) RESOLVE_MODE=$(2) RESOLVE_NETLIST=$(3) RESOLVE_SIGNOFF_RUN=$(4) \
+    RESOLVE_TILE_VIEWS=$(TILE_FINAL_VIEWS) RESOLVE_OUT=$(HANDOFF_RESOLVE_DIR)/$(1)_$(2)_resolved.sdc $(RESOLVE_SDC)
 
 # Stop unless a file exists
 handoff_need = test -f $(1) || { echo "handoff: FAIL $(1) is missing"; exit 1; }
 
 # Stop unless a sign-off run read this very file: run folder, file
+# A sign-off run names its inputs from its own checkout, where the build folder is build, so a file
+# under another BUILD_DIR is also looked up under build. The checksum still has to match.
 handoff_read = $(call handoff_need,$(1)/report.json); $(call handoff_need,$(2)); \
-    signed=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["inputs"].get(sys.argv[2], ""))' $(1)/report.json $(2)); \
+    signed=$$(python3 -c 'import json, sys; inputs = json.load(open(sys.argv[1]))["inputs"]; print(inputs.get(sys.argv[2]) or inputs.get(sys.argv[3], ""))' \
+        $(1)/report.json $(2) $(patsubst $(BUILD_DIR)/%,build/%,$(2))); \
     test -n "$$signed" || { echo "handoff: FAIL sign-off run $(1) did not read $(2)"; exit 1; }; \
     test "$$signed" = "$$(sha256sum < $(2) | cut -c1-64)" || { echo "handoff: FAIL $(2) changed after sign-off run $(1) read it"; exit 1; }; \
     echo "handoff: $(2) is the file that sign-off run $(1) read"
@@ -442,6 +460,9 @@ handoff:
 	@$(foreach mode,func shift,$(call handoff_read,$(TOP_SIGNOFF_RUN),constraints/vantaa_attn_$(mode).sdc);)
 	@$(foreach view,.lef _slow.lib _typ.lib _fast.lib,$(call handoff_newer,$(TOP_FINAL)/vantaa_attn$(view),$(TOP_FINAL)/6_final.odb);)
 
+# Resolve the tile's budgets
+	@$(foreach mode,func shift,$(call handoff_resolve,attn_tile,$(mode),$(TILE_FINAL)/6_final.v,$(TILE_SIGNOFF_RUN));)
+
 # Collect the tile
 	@$(call handoff_start,attn_tile,$(TILE_FINAL),$(TILE_SIGNOFF_RUN))
 	@$(call handoff_take,attn_tile,$(TILE_FINAL)/6_final.gds,attn_tile.gds,final layout (eco2))
@@ -452,11 +473,15 @@ handoff:
 	@$(call handoff_take,attn_tile,$(TILE_SIGNOFF_RUN)/parasitics/TT.spef,attn_tile_typ.spef,sign-off extraction TT)
 	@$(call handoff_take,attn_tile,$(TILE_SIGNOFF_RUN)/parasitics/FF.spef,attn_tile_fast.spef,sign-off extraction FF)
 	@$(foreach mode,func shift,$(call handoff_take,attn_tile,constraints/attn_tile_$(mode).sdc,attn_tile_$(mode).sdc,constraints of mode $(mode));)
+	@$(foreach mode,func shift,$(call handoff_take,attn_tile,$(HANDOFF_RESOLVE_DIR)/attn_tile_$(mode)_resolved.sdc,attn_tile_$(mode)_resolved.sdc,constraints of mode $(mode)$(comma) budgets resolved on the final netlist);)
 	@$(call handoff_take,attn_tile,flow/attn_tile/slices.tcl,slices.tcl,slice script)
 	@$(call handoff_take,attn_tile,flow/attn_tile/slice_report.tcl,slice_report.tcl,slice report script)
 	@$(call handoff_take,attn_tile,$(TILE_FINAL)/attn_tile.slices.tsv,attn_tile.slices.tsv,scripted slice sites)
 	@$(call handoff_take,attn_tile,$(PIN_ORDER_TILE),attn_tile_pin_order.txt,pin order)
 	@$(call handoff_end,attn_tile)
+
+# Resolve the top's budgets
+	@$(foreach mode,func shift,$(call handoff_resolve,vantaa_attn,$(mode),$(TOP_FINAL)/6_final.v,$(TOP_SIGNOFF_RUN));)
 
 # Collect the top
 	@$(call handoff_start,vantaa_attn,$(TOP_FINAL),$(TOP_SIGNOFF_RUN))
@@ -469,5 +494,6 @@ handoff:
 	@$(call handoff_take,vantaa_attn,$(TOP_SIGNOFF_RUN)/parasitics/FF.spef,vantaa_attn_fast.spef,sign-off extraction FF)
 	@$(foreach mode,func shift,$(call handoff_take,vantaa_attn,constraints/vantaa_attn_$(mode).sdc,vantaa_attn_$(mode).sdc,constraints of mode $(mode));)
 	@$(call handoff_take,vantaa_attn,constraints/vantaa_attn_crossings.sdc,vantaa_attn_crossings.sdc,constraints sourced by both modes)
+	@$(foreach mode,func shift,$(call handoff_take,vantaa_attn,$(HANDOFF_RESOLVE_DIR)/vantaa_attn_$(mode)_resolved.sdc,vantaa_attn_$(mode)_resolved.sdc,constraints of mode $(mode)$(comma) budgets resolved on the final netlist);)
 	@$(call handoff_take,vantaa_attn,$(PIN_ORDER_TOP),vantaa_attn_pin_order.txt,pin order)
 	@$(call handoff_end,vantaa_attn)

@@ -661,9 +661,10 @@ change to the pin order.
      - SS, TT and FF from the sign-off run's extraction
    * - SDC
      - ``func`` and ``shift``, each port 250 ps from the mean arrival, scan
-       ports 2.5 ns in ``shift``
+       ports 2.5 ns in ``shift``, and each mode resolved
+       (``attn_tile_func_resolved.sdc``)
      - ``func`` and ``shift``, with the budgets above and the clock
-       crossings
+       crossings, and each mode resolved (``vantaa_attn_func_resolved.sdc``)
    * - slice script
      - the script that places the query ring, score path and accumulator
        ring registers, the sites it wrote and the slice report script
@@ -674,8 +675,21 @@ change to the pin order.
 
 ASAP7 has one set of RC rules, so the three SPEF files of a level carry the
 same parasitics. Both levels' SDC files read ``at_mean_arrival`` from the
-sign-off command's own Tcl, so your timer needs that file, or each budget's
-``-clock`` and reference pin set by hand. The slice report of ``make
+sign-off command's own Tcl, which your timer does not have, so read each
+mode's resolved file instead. ``scripts/resolve_sdc.tcl`` writes it on the
+final netlist with the sign-off run's SS parasitics and Liberty. Every
+budget in it names its clock and the reference pin that sign-off picked at
+SS, no line sources another file, and times are in ps and loads in fF. A
+second session that cannot reach the sign-off Tcl must time the design from
+the resolved file alone as the original does, to within 0.1 ps in worst
+slack, unconstrained endpoints and the slack at every endpoint and input
+port (*Hand-off*, Resolved SDCs). Sign-off picks its reference register
+again at each corner, so at FF the worst port paths from the resolved file
+differ from sign-off's by up to 5.2 ps, and every port's hold slack stays
+positive. In ``shift``, time the clock gates with an ICG view whose clock
+arcs carry no ``when`` condition, because with the kit's view OpenSTA
+passes no clock through a gate whose SE is held at 1 and leaves the
+registers behind it untimed. The slice report of ``make
 own-checks`` in the release build found all 3,937 slice registers within
 2 um of their scripted sites, none of them off its site, in the tile of run
 tile-eco-r2 and in each of ``u_tile_0`` to ``u_tile_7`` of run top-eco-r4.

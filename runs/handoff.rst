@@ -245,7 +245,8 @@ Open points
 - Both levels' SDC files source the sign-off command's ``sdc.tcl`` from its
   installed path for ``at_mean_arrival``, and the top's modes source
   ``constraints/vantaa_attn_crossings.sdc`` by a path from the checkout's
-  root. An integrator without the command cannot read them as they are.
+  root. An integrator without the command cannot read them as they are, so
+  the hand-off also carries each mode's resolved file (*Resolved SDCs*).
 - The top's LEF and Liberty views are checked only to be newer than the top's
   database, since sign-off does not read them.
 - The manifest gives the commit at collection. The databases themselves carry
@@ -271,3 +272,131 @@ onto the M5 track of their tile pins (for example ``scan_in[55]`` from
 pin-order``, and the check and the collection then passed. Every file came
 from the database that its sign-off run read, and the top's manifest names
 that run's verdict (``OPEN``, for the die area goal).
+
+Resolved SDCs
+-------------
+
+The mode SDCs take their port budgets from ``at_mean_arrival`` in the
+sign-off command's own Tcl, so ``make handoff`` now also writes each mode's
+constraints with every budget's clock and reference pin spelt out, as
+``LEVEL_MODE_resolved.sdc`` beside the original files. For each level and
+mode, ``scripts/resolve_sdc.tcl`` sources the mode's SDC in openroad on the
+final netlist, with the sign-off run's SS parasitics and slow Liberty, and
+writes the result with ``write_sdc``. A second session, in a mount namespace
+where the sign-off command's folder is empty and ``source`` is refused,
+reads the resolved file alone. The script fails on a ``source`` or
+``at_mean_arrival`` left in the file, on a budget without its reference pin,
+and on any difference above 0.1 ps between the sessions in the worst and
+total slack, the number of unconstrained endpoints, or the setup and hold
+slack at any endpoint or input port. It also holds the first session's worst
+slack to the sign-off run's SS figures. Only the slow corner is compared.
+
+The target ran on the release build of release 1.0 (*Release build*), on the
+tile of run tile-eco-r2 and the top of run top-eco-r4, and took 3 min 45 s::
+
+   make handoff BUILD_DIR=/var/cache/vantaa-release HANDOFF_DIR=.../handoff TOP_FINAL_VARIANT=eco4
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mode
+     - budgets
+     - setup WNS (ps)
+     - hold WNS (ps)
+     - unconstrained endpoints
+     - figures compared
+     - largest difference (ps)
+   * - ``attn_tile``
+     - ``func``
+     - 408
+     - 7.5
+     - 20.4
+     - 0
+     - 9,767
+     - 0.0000
+   * - ``attn_tile``
+     - ``shift``
+     - 408
+     - 7,272.2
+     - 20.4
+     - 0
+     - 9,767
+     - 0.0000
+   * - ``vantaa_attn``
+     - ``func``
+     - 1,224
+     - 2.7
+     - 20.3
+     - 0
+     - 11,755
+     - 0.0000
+   * - ``vantaa_attn``
+     - ``shift``
+     - 1,224
+     - 674.6
+     - 20.3
+     - 2
+     - 11,755
+     - 0.0000
+
+Both sessions gave the same figures in every row, and the worst slack agrees
+with the sign-off reports at SS to their last digit (for example 2.747 ps and
+20.333 ps for the top's ``func``). The budgets count from the registers that
+sign-off picked at SS, which the log gives::
+
+   resolve sdc: attn_tile func, core_clk budgets count from u_accumulator_ring/entry_storage[1][423]$_DFF_P_/CLK
+   resolve sdc: vantaa_attn func, apb_clk budgets count from u_apb/ready$_SDFF_PN0_/CLK
+   resolve sdc: vantaa_attn func, core_clk budgets count from u_sequencer/row_scale[23]$_SDFF_PN0_/CLK
+
+Two first attempts went wrong, and the script now stops on both. In sta
+alone, ``at_mean_arrival`` counted the tiles and SRAMs into the top's mean,
+since it knows them as blocks only from the database, and picked
+``u_spine/column_reset_n[1]$_DFF_P_/CLK``: the top's ``func`` setup WNS read
+11.4 ps against sign-off's 2.7 ps. With the kit's own Liberty, no clock
+passed the tile's clock gates in ``shift`` (their SE held at 1), 7,127
+endpoints were unconstrained, the reference moved to
+``drain_data[36]$_SDFFE_PN0P_/CLK``, and the comparison with sign-off failed
+(hold WNS 33.0 ps against 20.4 ps). The script now runs in openroad with the
+LEF read, and takes the sign-off run's own copies of the three SEQ Liberty
+files, whose clock gate arcs carry no ``when`` condition.
+
+The deliberate fault in ``tests/cases/resolve_sdc/key_valid_late.sed``
+raises ``key_valid``'s largest input delay in the tile's resolved ``func``
+file by 1 ps. The worst slack does not move, and the comparison failed at
+the port::
+
+   resolve sdc: differs, setup at pin key_valid: 355.180389 against 354.180359
+   resolve sdc: FAIL attn_tile func, 1 of 9767 figures differ by more than 0.1 ps between the mode's SDC and .../attn_tile_func.case.sdc
+
+The following was not covered by the script:
+
+- Sign-off picks the reference register again at each corner (at FF
+  ``u_row_state/u_sum_adder/round_significand[7]$_SDFF_PP0_/CLK`` in the
+  tile), while the resolved file keeps the SS pick. Read by hand at FF
+  against the constraints that the sign-off run recorded there, the worst
+  port paths moved as below. Every port hold slack stays positive.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - level and mode
+       - hold from inputs (ps)
+       - hold to outputs (ps)
+     * - ``attn_tile`` ``func`` and ``shift``
+       - 7.1, sign-off 8.3
+       - 44.8, sign-off 43.6
+     * - ``vantaa_attn`` ``func`` and ``shift``
+       - 8.7, sign-off 8.7
+       - 52.4, sign-off 47.2
+
+- OpenSTA's ``check_setup`` finds two unconstrained endpoints in the top's
+  ``shift`` (``u_apb/u_core_reset_sync/stage_first$_DFF_P_/D`` and
+  ``u_spine/column_reset_n[0]$_DFF_P_/D``, reached only from
+  ``core_rst_n`` under its ``set_max_delay``) in both sessions. Sign-off
+  counts none.
+- ``make handoff`` found the release build's files only after
+  ``handoff_read`` also looked each one up under ``build/``, where the
+  sign-off run had named it. The checksum test is unchanged.
+- ``make own-checks-cases`` was not run as a whole. The new case ran alone,
+  with its work folder outside the release build.
