@@ -209,4 +209,78 @@ query band wider than the unit's area share (at least 32 x 1.40 um, about
 rows, so the score path's logic can spread west and south beneath it. A
 ``PLACE_DENSITY`` near the movable utilization (about 0.55 to 0.60) lets the
 placer spread the score path and the row state over the whole core, at some
-cost in wire length. Neither was tried here.
+cost in wire length. Neither was tried on this outline, which stays as it
+was signed off.
+
+Applied to the abutted outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The abutted tile (``OUTLINE=abutted``, *Abutted outline*) takes both
+changes, in ``flow/attn_tile/config.mk``: a query band of 45 um
+(``TILE_QUERY_BAND``) and a ``PLACE_DENSITY`` of 0.55. Its scan pins already
+stand at the west end of the spine edge, so only the band and the density
+were left to try. Studies p1 to p3 placed the abutted tile's netlist with
+``make OUTLINE=abutted attn_tile-place`` in folders of their own, the
+setting under study given in the environment. Runs tile-a2 and tile-a3
+are make builds of the chosen settings (*Abutted outline*, Tile). The same
+two scripts as above read each ``3_place.odb``.
+
+.. list-table:: Abutted tile after detailed placement
+   :header-rows: 1
+
+   * - run
+     - query band (um)
+     - density set (after the routability and timing passes)
+     - query ring rows deep
+     - score path rows deep
+     - bins under 10% (of them south-west)
+     - south-west quarter
+     - setup slack, ideal clock (ps)
+   * - tile-a1
+     - 10.5 (area share)
+     - 0.66 (0.674)
+     - 96
+     - 28
+     - 23, 595 um2 (20)
+     - 36.8%
+     - +11.1
+   * - p1
+     - 45
+     - 0.58 (0.593)
+     - 32
+     - 56
+     - 9, 233 um2 (8)
+     - 41.1%
+     - +2.2
+   * - p2
+     - 55
+     - 0.58 (0.596)
+     - 16
+     - 57
+     - 11, 285 um2 (10)
+     - 41.0%
+     - +18.4
+   * - p3, tile-a2, tile-a3
+     - 45
+     - 0.55 (0.563)
+     - 32
+     - 56
+     - 2, 52 um2 (1)
+     - 45.3%
+     - +32.3
+
+The band alone (p1) moved the score path's logic west under the query ring,
+but the two lowest bin rows west of x = 50 um stayed empty. The estimate of
+45 um for columns without a stagger was wrong. The key_valid and key_tag pins
+share the band, so the 32 key_data pins that set the columns stand 1.15 um
+apart, less than a scan flop and a site (1.40 um), and the columns still
+stagger by two rows. A band of 55 um removes the stagger (p2) and keeps the
+ring in its top 16 rows, as foreseen, but fills the corner no better. The
+density is what fills it. At 0.55 (p3) the placer packs the movable cells to
+0.563 against their utilization of 0.528, and one bin of the south-west
+quarter stays under 10%. The band stays at 45 um, since 55 um gains nothing
+in the corner and narrows the score band to 41 um. The slack after
+placement moves by 30 ps between studies on the same netlist, along the
+same ``u_score_path/u_scale`` path, so it is read here as the placer's
+spread and not as an effect of either setting.
+

@@ -29,6 +29,16 @@ ifeq ($(OUTLINE),abutted)
 export DIE_AREA = 0 0 171.720 48.870
 export CORE_AREA = 1.080 1.080 170.640 47.790
 export TILE_SCAN_EDGE = spine
+# The query band is 45 um wide, four times the query ring's area share, so that the ring stays in
+# its top 36 rows and the score path's logic spreads west beneath it, into the corner that the
+# signed-off outline leaves empty (*Tile placement*, Applied to the abutted outline).
+export TILE_QUERY_BAND ?= 45.0
+# Each scan input gets a port buffer at its pin after the stitch. Here the chains start far from
+# the pins, so the tree stage's hold repair leaves some scan inputs without a buffer. In the
+# signed-off outline that repair buffered all twelve (run tile-eco-r2), and sign-off's port
+# buffer check holds every build to it.
+export TILE_SCAN_PORT_BUFFERS = 1
+export TILE_SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_R
 else
 export DIE_AREA = 0 0 168.966 49.680
 export CORE_AREA = 1.080 1.080 167.886 48.600
@@ -56,7 +66,13 @@ export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW)/placement.tcl
 export POST_DETAIL_PLACE_TCL = $(TILE_FLOW)/placed.tcl
 export SCAN_STITCH_TCL = $(COMMON_FLOW)/scan_stitch.tcl
 export SLICE_REPORT_TCL = $(TILE_FLOW)/slice_report.tcl
+# The abutted outline's density is near the movable cells' utilization (52.8%), so that the placer
+# spreads the score path and the row state over the whole core instead of leaving a corner free.
+ifeq ($(OUTLINE),abutted)
+export PLACE_DENSITY ?= 0.55
+else
 export PLACE_DENSITY = 0.66
+endif
 
 # Scan
 export SCAN_CHAIN_LIMIT = 400

@@ -136,6 +136,15 @@ if {$::env(TILE_SCAN_EDGE) eq "spine"} {
     set query_start $scan_end
 }
 
+# Widen the query band where the outline asks for it
+if {[info exists ::env(TILE_QUERY_BAND)]} {
+    set query_end [expr {$query_start + $::env(TILE_QUERY_BAND)}]
+    if {$query_end >= $score_end} {
+        error "pins: a query band of $::env(TILE_QUERY_BAND) um leaves no score band"
+    }
+    puts [format "pins: query band widened to %.2f um" $query_end]
+}
+
 # Spine edge
 place_along $query_pins $query_start $query_end $die_top $slot_from $slot_to $pin_layer $pin_size
 place_along $score_pins $query_end $score_end $die_top $slot_from $slot_to $pin_layer $pin_size
