@@ -469,6 +469,61 @@ holds later runs within 2% of them.
      - 0
      - 4,854.3 (sign-off)
      - *Abutted outline*
+   * - p1, p2, p3
+     - ``attn_tile``
+     - placement studies of the abutted tile's empty corner (query band
+       45 or 55 um, density 0.58 or 0.55), detailed placement
+     - +2.2, +18.4, +32.3
+     - 0
+     - not judged
+     - not run
+     - not run
+     - not measured
+     - *Tile placement*
+   * - tile-a2
+     - ``attn_tile``
+     - abutted outline, query band 45 um, density 0.55, detailed route,
+       fill, GDS
+     - +1.67
+     - 0
+     - not judged
+     - 0
+     - 0 (router)
+     - not measured
+     - *Abutted outline*
+   * - tile-eco-a4
+     - ``attn_tile``
+     - two ECO rounds on tile-a2 (tile-eco-a3, tile-eco-a4), sign-off
+       failed (three scan inputs without a port buffer, record)
+     - +12.5 (sign-off, SS)
+     - 0
+     - +6.4 (FF)
+     - not reported
+     - 0
+     - 4,875.4 (sign-off)
+     - *Abutted outline*
+   * - tile-a3
+     - ``attn_tile``
+     - as tile-a2 with a port buffer on each scan input, detailed route,
+       fill, GDS
+     - -0.5
+     - -0.5
+     - not judged
+     - 0
+     - 0 (router)
+     - not measured
+     - *Abutted outline*
+   * - tile-eco-a6
+     - ``attn_tile``
+     - two ECO rounds on tile-a3 (tile-eco-a5, tile-eco-a6), sign-off fails
+       the record check only (wire length 3.2% over the default outline's)
+     - +11.7 (sign-off, SS)
+     - 0
+     - +6.2 (FF)
+     - not reported
+     - 0
+     - 4,874.7 (sign-off)
+     - *Abutted outline*
    * - top-a0
      - ``vantaa_attn``
      - abutted outline on placed tile views, scan pins on the tile's west
@@ -563,4 +618,15 @@ holds later runs within 2% of them.
      - 3,649
      - not run
      - 54.0% utilization after the tree
+     - *Abutted outline*
+   * - top-z3
+     - ``vantaa_attn``
+     - as top-z2 on tile-a2's routed views, stopped in global placement
+       (diverged, then ``FLW-0933``)
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not measured
      - *Abutted outline*

@@ -156,6 +156,103 @@ datapath order, 12 chains holding all 4,584 scan flops), the slice report
    * - views at three corners
      - 62
 
+Tile with the corner filled
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The abutted tile now takes the finding of *Tile placement* (Placement
+density): a query band of 45 um and a ``PLACE_DENSITY`` of 0.55, which leave
+2 bins of the core under 10% after placement, against 23 in run tile-a1.
+The map shows the final tile of run tile-eco-a6 in the same form as the
+signed-off outline's (``scripts/studies/tile_density.py``). The score path
+now fills the west half under the query ring, and the row state the south
+middle.
+
+.. image:: ../doc/pictures/tile_abutted_density.png
+   :width: 100%
+
+Two builds followed, each ``make OUTLINE=abutted attn_tile-signoff`` from
+synthesis at the pinned thread counts. Run tile-a2 routed with no overflow
+and no marker, and its ECO rounds (tile-eco-a3 and tile-eco-a4) met setup
+and hold, but its sign-off failed the electrical check. Three scan inputs
+(``scan_in[3]``, ``scan_in[4]`` and ``scan_in[7]``) met their first flops
+with no port buffer. The flow buffers the ports before the stitch, while the
+scan inputs have no load, and until then the tree stage's hold repair had
+put a buffer on every scan input. With the logic spread, those chains start
+far enough from the pins that their hold was met without one. The tile's
+placement hook now buffers each scan input at its pin after the stitch
+(``TILE_SCAN_PORT_BUFFERS``, set for the abutted outline only, since the
+signed-off outline's hold repair buffered all twelve). Run tile-a3 is the
+same build with those 12 buffers, and its ECO rounds are tile-eco-a5 and
+tile-eco-a6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - tile-eco-a2 (density 0.66)
+     - tile-eco-a4 (corner filled)
+     - tile-eco-a6 (and scan input buffers)
+   * - verdict
+     - ``SIGNOFF PASS``, 28 passed
+     - ``SIGNOFF FAIL``, electrical and record failed
+     - ``SIGNOFF FAIL``, record failed, 27 passed
+   * - setup at SS, hold at FF (ps)
+     - +11.0, +6.1
+     - +12.5, +6.4 (+5.5 at SS)
+     - +11.7, +6.2
+   * - cell area (um2), utilization
+     - 4,854.3, 61.6%
+     - 4,875.4, 61.9%
+     - 4,874.7, 61.9%
+   * - wire length (um)
+     - 196,108
+     - 200,009
+     - 200,027
+   * - IR drop
+     - 0.45%
+     - 0.49%
+     - 0.45%
+   * - clock skew, clock slew (ps)
+     - 30.9, 29.6
+     - 43.4, 32.2
+     - 43.1, 35.5
+   * - power (mW)
+     - 12.88
+     - 12.90
+     - 12.91
+   * - cells added by the two ECO rounds
+     - 31
+     - 20
+     - 25
+   * - DRC, LVS
+     - clean, clean
+     - clean, clean
+     - clean, clean
+
+The record check fails on the wire length alone. ``runs/signoff.csv`` holds
+the figures of the signed-off outline's tile (193,890 um, tile-eco-r2), and
+the check allows 2%. Spreading the cells at the lower density costs 2.0%
+against tile-eco-a2 and 3.2% against the record, as *Tile placement*
+foresaw. The record follows make's default outline, so it is renewed with
+``--record`` only if the abutted outline becomes the default, and until then
+the abutted tile's verdict is ``SIGNOFF FAIL`` on this one figure. Its timing,
+power, IR drop and the die area goal are met. The project's own checks pass
+on tile-eco-a6: the floorplan and scan check (12 chains holding all 4,584
+scan flops), the slice report (3,937 of 3,937 registers on their sites)
+and the scan shift, in which all 12 chains shift a pattern end to end.
+
+In the spread tile the clock skew rose from 30.9 to 43.1 ps, which the
+clocks check still passes. The route stage took 19 minutes against 26 for
+tile-a1, with no overflow at global route in either.
+
+The top runs below read tile-a1's views. The zoned top of the third attempt
+was also placed once on the routed views of tile-a2 (run top-z3, in
+``build/abutted`` with ``OUTLINE=zoned``). Its global placement diverged at
+an overflow of 0.196 (``GPL-0324``, as in top-z1), and the placement hook
+then stopped on a scan port whose buffer no longer reached a tile pin
+(``FLW-0933``, ``scan_in[107]``, behind a repair buffer). It was not taken
+further, since the abutted outline's top does not route on either tile.
+
 Global route
 ------------
 

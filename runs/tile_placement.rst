@@ -267,7 +267,7 @@ two scripts as above read each ``3_place.odb``.
      - 56
      - 2, 52 um2 (1)
      - 45.3%
-     - +32.3
+     - +32.3 (tile-a3 +29.8)
 
 The band alone (p1) moved the score path's logic west under the query ring,
 but the two lowest bin rows west of x = 50 um stayed empty. The estimate of
