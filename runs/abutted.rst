@@ -182,8 +182,8 @@ far enough from the pins that their hold was met without one. The tile's
 placement hook now buffers each scan input at its pin after the stitch
 (``TILE_SCAN_PORT_BUFFERS``, set for the abutted outline only, since the
 signed-off outline's hold repair buffered all twelve). Run tile-a3 is the
-same build with those 12 buffers, and its ECO rounds are tile-eco-a5 and
-tile-eco-a6.
+same build with those 12 buffers, from the flow files of commit 39616d0, and
+its ECO rounds are tile-eco-a5 and tile-eco-a6.
 
 .. list-table::
    :header-rows: 1

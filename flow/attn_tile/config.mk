@@ -33,10 +33,10 @@ export TILE_SCAN_EDGE = spine
 # its top 36 rows and the score path's logic spreads west beneath it, into the corner that the
 # signed-off outline leaves empty (*Tile placement*, Applied to the abutted outline).
 export TILE_QUERY_BAND ?= 45.0
-# Each scan input gets a port buffer at its pin after the stitch. Here the chains start far from
-# the pins, so the tree stage's hold repair leaves some scan inputs without a buffer. In the
-# signed-off outline that repair buffered all twelve (run tile-eco-r2), and sign-off's port
-# buffer check holds every build to it.
+# Each scan input gets a port buffer at its pin after the stitch. With the cells spread, some
+# chains start far enough from the pins that the tree stage's hold repair leaves their scan inputs
+# unbuffered (run tile-a2). In the signed-off outline that repair buffered all twelve (run
+# tile-eco-r2), and sign-off's port buffer check holds every build to it.
 export TILE_SCAN_PORT_BUFFERS = 1
 export TILE_SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_R
 else
