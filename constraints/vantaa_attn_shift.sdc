@@ -28,9 +28,12 @@ set_timing_derate -late -net_delay 1.05
 
 # SRAM derate
 # The SRAMs have a typical view only. Their arcs take the kit cells' own ratios from TT to SS (1.45)
-# and from TT to FF (0.75), which is stricter than the 10% that a typical view needs.
+# and from TT to FF (0.75), which is stricter than the 10% that a typical view needs. A delay derate
+# leaves the setup and hold times at their typical values, so the setup times take 1.45 as well.
+# The hold times keep their typical values, since an early check derate would shrink them.
 set_timing_derate -late -cell_delay 1.45 [get_lib_cells */fakeram*]
 set_timing_derate -early -cell_delay 0.75 [get_lib_cells */fakeram*]
+set_timing_derate -late -cell_check 1.45 [get_lib_cells */fakeram*]
 
 # Port drive and load
 set kv_inputs [get_ports {kv_valid kv_data* kv_tag*}]
