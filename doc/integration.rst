@@ -388,7 +388,7 @@ and *Vantaa-ATTN interface* (Conflicts and ordering) the outcome at the ports.
        release, at most 2 ``core_clk`` and 3 ``apb_clk`` cycles later.
    * - ``apb_rst_n``
      - 50 ns, with both clocks running
-     - APB within 4 ``apb_clk`` cycles
+     - APB takes up an access from the third ``apb_clk`` edge
    * - both together
      - 50 ns, with both clocks running
      - as for each alone

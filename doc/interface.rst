@@ -227,8 +227,9 @@ Output port
 Each present row leaves as 16 data beats followed by its statistics beat.
 Rows leave in request order and, within a request, in row order. A lengths
 beat leaves after the last row of its own request, and never inside a row.
-Its place among the rows of later requests is free. ``out_ready`` may be low
-at any time and holds the current beat.
+Its place among the rows of later requests is free. Lengths beats leave in
+request order. ``out_ready`` may be low at any time and holds the current
+beat.
 
 APB registers
 -------------
@@ -238,7 +239,9 @@ access to an unmapped address, and on any access to a core register while the
 core is in reset or enters reset before the access ends. A write to a
 read-only register completes without error and changes nothing. Reads that end
 with an error return 0. Only word-aligned addresses are mapped. Bits that the
-table leaves out read as 0.
+table leaves out read as 0. An access to ``ID`` ends on the first ``apb_clk``
+edge after its setup phase, and any other by the fifth. A read of a core
+register returns its value in one ``core_clk`` cycle during the access.
 
 .. list-table::
    :header-rows: 1
@@ -266,13 +269,14 @@ table leaves out read as 0.
      - read
      - 0
      - ``core_clk``
-     - bit 0 a pass is running, bits 2:1 unresolved requests
+     - bit 0 a pass is running, from its start until its last row has drained
+       from the tiles, bits 2:1 unresolved requests
    * - ``0x00C``
      - ``REQUESTS``
      - read
      - 0
      - ``core_clk``
-     - lengths beats sent since reset, modulo 2^32
+     - lengths beats transferred since reset, modulo 2^32
    * - ``0x400`` to ``0x7FC``
      - ``STATISTICS``
      - read
@@ -298,8 +302,9 @@ Statistics memory words:
        63:56
 
 ``slot`` is the request number since reset, modulo 2. A row's word is written
-when its statistics beat is formed, and the match word when its match beat is
-reduced. Words of absent rows keep their old contents.
+when its statistics beat is formed, and the match word after its match beat
+transfers and before its lengths beat is offered. Words of absent rows keep
+their old contents.
 
 Resets
 ------
@@ -326,15 +331,16 @@ transfers on edge 4. ``match_ready`` stays 0 until a header has been taken, so
      - after the reset input rises
    * - ``core_rst_n``
      - ``kv_ready``, ``query_ready``
-     - 0 up to ``core_clk`` edge 2, and 1 from edge 3 until the first
-       transfer
+     - 0 up to ``core_clk`` edge 2, and 1 from edge 3 until that port's
+       first transfer
    * - ``core_rst_n``
      - APB access to a core register
      - ends with ``apb_pslverr`` until the APB side sees the release, which
        takes at most 2 ``core_clk`` and 3 ``apb_clk`` cycles
    * - ``apb_rst_n``
      - any APB access
-     - one whose setup phase is sampled on ``apb_clk`` edge 1 ends by edge 4
+     - one set up on edge 1 or 2 is taken up on edge 3, and ends as one set up
+       on edge 3
 
 Conflicts and ordering
 ----------------------

@@ -63,7 +63,8 @@ and a result whose magnitude after rounding to the format's precision (with an
 unbounded exponent) is below 2^-126 is replaced by zero of its own sign. The
 only NaN that the unit produces is the canonical one (``0x7FC00000`` in FP32,
 ``0x7FC0`` in BF16). The sign of an exact zero sum follows IEEE 754: ``+0``
-unless both addends are ``-0``.
+unless both addends are ``-0``, and a zero product has the exclusive OR of
+its operands' signs.
 
 An E4M3 element with exponent field ``e`` and mantissa field ``m`` has the
 value ``(-1)^s x M x 2^(E-10)``, with ``M = 8 + m`` and ``E = e`` for ``e`` from
@@ -90,7 +91,8 @@ NaN.
 The scaled score is ``s = FTZ(RNE32(score x score_scale))``, following IEEE 754
 for special operands (``0 x inf`` and any NaN operand give NaN, overflow gives
 an infinity). ``score_scale`` is the FP32 register of that name, ``0x3E38AA3B``
-(log2(e)/8) after reset. A subnormal ``score_scale`` is read as zero.
+(log2(e)/8) after reset. A subnormal ``score_scale`` is taken as zero in
+this product, and the register returns it as written.
 
 If ``s`` is NaN or an infinity, the row becomes a NaN row. A NaN row ignores
 every later key, and its output is fixed (see the normalizer).
@@ -385,6 +387,9 @@ Clocks and resets
    * - ``apb_clk``
      - 10 ns, asynchronous to ``core_clk``
      - the APB block
+
+The unit is specified at these periods only. ``apb_clk`` may stop while no
+APB access is pending.
 
 Each reset is asserted asynchronously and released through a two-stage
 synchronizer in its own domain. Every other flop has a synchronous reset. The
