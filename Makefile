@@ -324,6 +324,8 @@ OWN_CHECK_CASES := \
     "python3 scripts/scan_shift.py attn_tile --netlist tests/cases/scan_shift/cut_chain.v --chains tests/cases/scan_shift/broken_link.tsv --work $(BUILD_DIR)/own_checks_case_broken_link" \
     "python3 scripts/scan_shift.py attn_tile --netlist tests/cases/scan_shift/cut_chain.v --chains tests/cases/scan_shift/long_chain.tsv --work $(BUILD_DIR)/own_checks_case_long_chain" \
     "env TILE_VIEWS=$(CURDIR)/$(TILE_FINAL_VIEWS) FLAT_SDC=tests/cases/flat_timing/fast_clock.sdc FLAT_WORK=$(BUILD_DIR)/own_checks_case_flat_timing scripts/flat_timing.sh" \
+    "env TILE_VIEWS=$(CURDIR)/$(TILE_FINAL_VIEWS) FLAT_SDC=tests/cases/flat_timing/sram_typical_setup.sdc FLAT_MODES=func FLAT_CORNERS=slow FLAT_WORK=$(BUILD_DIR)/own_checks_case_flat_sram scripts/flat_timing.sh" \
+    "env TILE_VIEWS=$(CURDIR)/$(TILE_FINAL_VIEWS) FLAT_SDC=tests/cases/flat_timing/gated_untimed.sdc FLAT_MODES=shift FLAT_CORNERS=fast FLAT_WORK=$(BUILD_DIR)/own_checks_case_flat_gated scripts/flat_timing.sh" \
     "env TILE_VIEWS=$(CURDIR)/$(TILE_FINAL_VIEWS) CLOCK_REPORT_LEVELS=tile CLOCK_REPORT_TILE_SDC=tests/cases/clock_report/clock_on_reset.sdc CLOCK_REPORT_WORK=$(BUILD_DIR)/clock_report_case scripts/clock_report.sh" \
     "$(MAKE) --no-print-directory pin-order-check PIN_ORDER_LEVELS=attn_tile PIN_ORDER_TILE=tests/cases/pin_order/attn_tile_swapped.txt" \
     "env RESOLVE_LEVEL=attn_tile RESOLVE_MODE=func RESOLVE_NETLIST=$(TILE_FINAL)/6_final.v RESOLVE_SIGNOFF_RUN=$(BUILD_DIR)/signoff_attn_tile RESOLVE_OUT=$(BUILD_DIR)/own_checks_case_resolve_sdc/attn_tile_func_resolved.sdc RESOLVE_CASE=tests/cases/resolve_sdc/key_valid_late.sed openroad -no_init -no_splash -threads 1 -exit scripts/resolve_sdc.tcl"

@@ -97,7 +97,8 @@ First review
        SRAM read at SS by 55 to 90 ps.
      - medium
      - The constraints derate the macros' arcs late by 1.45 and early by
-       0.75, and figures through the macros are marked as estimates.
+       0.75 and their setup times late by 1.45, and figures through the
+       macros are marked as estimates.
      - the constraints, slow and fast timing runs
 
 Second review

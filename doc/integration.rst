@@ -603,7 +603,8 @@ The seven SRAMs are the kit's ``fakeram7_256x32``, ``fakeram_256x64`` and
 ``fakeram7_128x64``. The kit gives them a LEF and a typical Liberty view,
 with no slow or fast view and no layout. The constraints derate the SRAMs'
 arcs late by 1.45 at SS and early by 0.75 at FF, the kit cells' own ratios
-between those corners and TT. Simulation uses the project's own models of
+between those corners and TT, and their setup times late by 1.45 as well.
+Their hold times keep the typical values. Simulation uses the project's own models of
 the three SRAMs, since the kit's models OR a write into the old word and its
 128x64 model is an empty stub.
 

@@ -24,10 +24,37 @@ slow_libs=$(lib_list SLOW_LIB_FILES)
 fast_libs=$(lib_list FAST_LIB_FILES)
 [ -n "$slow_libs" ] && [ -n "$fast_libs" ] || fail "the flow gave no Liberty lists"
 
+# Sign-off's Liberty copies
+# The kit's ICG view passes no rising edge with SE held at 1, so in shift every register behind a
+# clock gate would go untimed. The sign-off run's copies of the sequential libraries pass the clock,
+# as in the SDC resolve script, and every sequential library must come from there.
+signoff_run=${FLAT_SIGNOFF_RUN:-$root/${BUILD_DIR:-build}/signoff_vantaa_attn}
+signoff_copies() {
+    local lib copy
+    for lib in $1; do
+        copy=$signoff_run/liberty/${lib#/}
+        if [ -f "$copy" ]; then
+            echo "$copy"
+        elif [[ $(basename "$lib") == *_SEQ_* ]]; then
+            echo "flat timing: FAIL the sign-off run $signoff_run made no copy of $lib" >&2
+            return 1
+        else
+            echo "$lib"
+        fi
+    done
+}
+slow_libs=$(signoff_copies "$slow_libs") || exit 1
+fast_libs=$(signoff_copies "$fast_libs") || exit 1
+echo "flat timing: sequential libraries from the sign-off run $signoff_run"
+
 # One session a corner and mode
+# FLAT_MODES and FLAT_CORNERS narrow a deliberate fault's run.
+modes=${FLAT_MODES:-func shift}
+corners=${FLAT_CORNERS:-slow fast}
+runs=$(( $(wc -w <<< "$modes") * $(wc -w <<< "$corners") ))
 failed=0
-for mode in func shift; do
-    for corner in slow fast; do
+for mode in $modes; do
+    for corner in $corners; do
         log=$work/${mode}_${corner}.log
         echo "flat timing: $mode $corner, log $log"
         PROJECT_ROOT=$root FLAT_MODE=$mode FLAT_CORNER=$corner SLOW_LIB_FILES="$slow_libs" FAST_LIB_FILES="$fast_libs" \
@@ -45,5 +72,5 @@ for mode in func shift; do
 done
 
 # Verdict
-[ $failed -eq 0 ] || fail "$failed of 4 corner and mode runs"
-echo "flat timing: pass  every mode at both corners"
+[ $failed -eq 0 ] || fail "$failed of $runs corner and mode runs"
+echo "flat timing: pass  $runs corner and mode runs ($modes at $corners)"

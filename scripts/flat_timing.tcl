@@ -54,6 +54,54 @@ set ::clock_tree_built 1
 read_sdc [need $sdc_file]
 set_propagated_clock [all_clocks]
 
+# Untimed endpoints
+# Every endpoint must be timed. A register that no clock reaches, as behind the kit's ICG view with
+# SE held at 1, shows here and not among the paths below. check_setup also lists an endpoint that
+# only a set_max_delay from an unclocked port reaches (the reset synchronizers' first stages in
+# shift), so a listed endpoint counts as timed only where a clock reaches its register's clock pin
+# and a path to it is timed.
+with_output_to_variable unconstrained_report { check_setup -verbose -unconstrained_endpoints }
+set listed 0
+set endpoints {}
+foreach line [split [string trim $unconstrained_report] \n] {
+    if {[string trim $line] eq ""} continue
+    if {[regexp {^Warning: There (?:is|are) (\d+) unconstrained endpoints?\.$} [string trim $line] -> listed]} continue
+    if {[regexp {^  (\S+)$} $line -> name]} {
+        lappend endpoints $name
+        continue
+    }
+    puts "flat timing: FAIL check_setup printed a line that was not parsed: $line"
+    exit 1
+}
+if {$listed != [llength $endpoints]} {
+    puts "flat timing: FAIL check_setup counted $listed unconstrained endpoints and listed [llength $endpoints]"
+    exit 1
+}
+set untimed {}
+if {$listed > 1000} {
+    set untimed $endpoints
+} else {
+    foreach name $endpoints {
+        set pin [sta::find_pin $name]
+        set clocked 0
+        if {$pin ne "NULL" && [$pin instance] ne "NULL"} {
+            foreach clock_pin [get_pins -of_objects [$pin instance] -filter "is_register_clock == 1"] {
+                if {[llength [get_property $clock_pin clocks]] > 0} {
+                    set clocked 1
+                }
+            }
+        }
+        if {!$clocked || [llength [find_timing_paths -path_delay max -to $pin]] == 0} {
+            lappend untimed $name
+        }
+    }
+}
+set unconstrained [llength $untimed]
+puts "flat timing: $mode $corner $listed endpoints without a clocked check, $unconstrained of them untimed"
+foreach name [lrange $untimed 0 19] {
+    puts "flat timing: untimed $name"
+}
+
 # Report
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1
@@ -99,11 +147,77 @@ set hold [expr {$slack(hold) * 1e-12}]
 puts [format "flat timing: %s %s setup WNS %.1f ps TNS %.1f ps (%d endpoints), hold WNS %.1f ps TNS %.1f ps (%d endpoints), between registers" \
     $mode $corner $slack(setup) $tns(setup) $misses(setup) $slack(hold) $tns(hold) $misses(hold)]
 
+# SRAM inputs
+# The SRAMs have a typical view only, and the mode SDCs derate their setup times to SS by the kit
+# cells' own ratio. At the slow corner every setup time at an SRAM input must be 1.45 times its
+# typical value, which the same pins read again once the derates are removed.
+set sram_ratio 1.45
+set sram_cells [get_cells -hierarchical -filter "ref_name =~ fakeram*"]
+set sram_inputs [get_pins -of_objects $sram_cells -filter "direction == input"]
+if {[llength $sram_cells] != 7 || [llength $sram_inputs] == 0} {
+    puts "flat timing: FAIL found [llength $sram_cells] SRAMs with [llength $sram_inputs] inputs, not 7"
+    exit 1
+}
+set sram_paths [find_timing_paths -path_delay max -to $sram_inputs -group_path_count 100000 -endpoint_path_count 1]
+set sram_slack 1e30
+set sram_worst ""
+set sram_margin [dict create]
+foreach path $sram_paths {
+    set pin [get_full_name [[$path vertex] pin]]
+    dict set sram_margin $pin [$path margin]
+    set path_slack [get_property $path slack]
+    if {$path_slack < $sram_slack} {
+        set sram_slack $path_slack
+        set sram_worst $pin
+    }
+}
+if {[dict size $sram_margin] == 0} {
+    puts "flat timing: FAIL no setup check found at the SRAM inputs"
+    exit 1
+}
+puts [format "flat timing: %s %s setup WNS %.1f ps at the SRAM inputs (%d checks), worst at %s" \
+    $mode $corner $sram_slack [dict size $sram_margin] $sram_worst]
+set sram_failed 0
+if {$corner eq "slow"} {
+    unset_timing_derate
+    set low 1e30
+    set high 0
+    foreach path [find_timing_paths -path_delay max -to $sram_inputs -group_path_count 100000 -endpoint_path_count 1] {
+        set pin [get_full_name [[$path vertex] pin]]
+        if {![dict exists $sram_margin $pin] || [$path margin] <= 0} {
+            puts "flat timing: FAIL $pin has no setup time to compare"
+            exit 1
+        }
+        set ratio [expr {[dict get $sram_margin $pin] / [$path margin]}]
+        set low [expr {min($low, $ratio)}]
+        set high [expr {max($high, $ratio)}]
+        if {abs($ratio - $sram_ratio) > 0.001} {
+            if {$sram_failed < 10} {
+                puts [format "flat timing: %s setup time %.1f ps is %.3f times its typical %.1f ps" \
+                    $pin [expr {[dict get $sram_margin $pin] * 1e12}] $ratio [expr {[$path margin] * 1e12}]]
+            }
+            incr sram_failed
+        }
+    }
+    puts [format "flat timing: %s %s SRAM setup times %.3f to %.3f times their typical values" $mode $corner $low $high]
+}
+
 # Verdict
 # Setup counts at the slow corner, and hold at both.
-set failed [expr {$hold < 0 || ($corner eq "slow" && $setup < 0)}]
-if {$failed} {
+set failed 0
+if {$hold < 0 || ($corner eq "slow" && ($setup < 0 || $sram_slack < 0))} {
     puts "flat timing: FAIL $mode $corner has negative slack"
+    set failed 1
+}
+if {$unconstrained > 0} {
+    puts "flat timing: FAIL $mode $corner leaves $unconstrained endpoints untimed"
+    set failed 1
+}
+if {$sram_failed > 0} {
+    puts "flat timing: FAIL $mode $corner has $sram_failed SRAM setup times that are not $sram_ratio times their typical values"
+    set failed 1
+}
+if {$failed} {
     exit 1
 }
 puts "flat timing: pass  $mode $corner"
