@@ -101,6 +101,9 @@ puts "flat timing: $mode $corner $listed endpoints without a clocked check, $unc
 foreach name [lrange $untimed 0 19] {
     puts "flat timing: untimed $name"
 }
+foreach name [lrange [lmap name $endpoints { expr {$name in $untimed ? [continue] : $name} }] 0 19] {
+    puts "flat timing: timed by a path delay alone $name"
+}
 
 # Report
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1
