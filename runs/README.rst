@@ -598,6 +598,50 @@ holds later runs within 2% of them.
      - 0
      - 4,488.7 (sign-off)
      - *Release build*
+   * - tile-s1
+     - ``attn_tile``
+     - SRAM setup derate build, the same inputs as tile-r1, detailed route,
+       fill, GDS
+     - -18.5 (ECO estimate on sign-off's parasitics)
+     - -82.7
+     - +3.9 at FF (ECO estimate)
+     - 0
+     - 0 (router)
+     - 4,882
+     - *SRAM setup derate build*
+   * - tile-eco-s1, tile-eco-s2
+     - ``attn_tile``
+     - the two ECO rounds of that build, signed off (``SIGNOFF PASS
+       attn_tile: 27 passed``), the same figures as tile-eco-r2
+     - +7.5 (sign-off, SS)
+     - 0
+     - +6.0 (FF)
+     - not reported
+     - 0
+     - 4,860.6 (sign-off)
+     - *SRAM setup derate build*
+   * - top-s1
+     - ``vantaa_attn``
+     - SRAM setup derate build on tile-s1's routed views, with the SRAMs'
+       setup times derated to SS, detailed route, fill, GDS
+     - -35.3 (ECO estimate on sign-off's parasitics)
+     - -514.9
+     - -17.0 at FF (ECO estimate)
+     - 0
+     - 0 (router)
+     - not reported
+     - *SRAM setup derate build*
+   * - top-eco-s1 to top-eco-s4
+     - ``vantaa_attn``
+     - the four ECO rounds of that build on tile-eco-s2's views; the third
+       and fourth passed their source on unchanged
+     - +4.6 (sign-off, SS)
+     - 0
+     - +4.2 (FF)
+     - not reported
+     - 0
+     - 4,496.4 (sign-off)
+     - *SRAM setup derate build*
    * - top-z1
      - ``vantaa_attn``
      - abutted outline with a zoned spine (``OUTLINE=zoned``), density 0.75,
