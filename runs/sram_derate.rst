@@ -129,8 +129,14 @@ that needs them still gets them.
 Top sign-off
 ------------
 
-The whole sign-off run of top-eco-s4 ends in ``SIGNOFF OPEN vantaa_attn: 27
-passed; open: goals``. Only the die area goal is open, as in the release.
+The whole sign-off run of top-eco-s4 inside ``make signoff`` ends in
+``SIGNOFF OPEN vantaa_attn: 27 passed; open: goals``, and the tile's in
+``SIGNOFF PASS attn_tile: 26 passed``, since the ``record`` check is not
+applicable in a run that writes the record. Both levels were then signed
+off again on the same build without ``--record``, each into a folder of its
+own, and ended in ``SIGNOFF PASS attn_tile: 27 passed`` and ``SIGNOFF OPEN
+vantaa_attn: 28 passed; open: goals``. Only the die area goal is open, as
+in the release.
 
 .. list-table::
    :header-rows: 1
