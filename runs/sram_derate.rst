@@ -284,3 +284,14 @@ the SRAMs' setup times left typical, all 389 read 1.000 times their typical
 values in ``func`` at SS. With one of the top's clock gates passing no
 clock in ``shift``, ``check_setup`` listed 807 endpoints and 279 of them
 were untimed, the first ``u_kv_feeder/port_data[0]$_SDFF_PN0_/D``.
+
+Hand-off
+--------
+
+``make handoff`` ran on the same build after the own checks and collected
+18 files for the tile and 16 for the top. Each resolved SDC of the top
+carries ``set_timing_derate -cell_check -late 1.450000`` for each of the
+three SRAM views, and the second session timed both of the top's modes the
+same from the resolved file alone (setup +4.6 ps in ``func`` and +677.6 ps
+in ``shift`` at SS). The comparison counts two unconstrained endpoints in
+the top's ``shift``, the two reset registers named under *Flat timing*.
