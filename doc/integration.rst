@@ -17,6 +17,14 @@ tile ends in ``SIGNOFF PASS`` and the top in ``SIGNOFF OPEN`` with only the
 die area goal open (86,200 um2 against 81,600 um2), at +2.7 ps of setup at
 SS and +5.0 ps of hold at FF.
 
+Release 1.0 timed the SRAMs' setup times at their typical values. The
+build of commit 7a2e4b0 derates them to SS (*SRAM setup derate build*). Its
+tile is the release tile to the last figure, and its top (run top-eco-s4)
+meets +4.6 ps of setup at SS and +4.2 ps of hold at FF, with +274.4 ps at
+the worst SRAM input, 1.81% of IR drop and the same die. The other figures
+of that top were not read again for these notes, so they stay those of
+top-eco-r4.
+
 Every measured figure in these notes was read on runs tile-eco-r2 and
 top-eco-r4. The timing, clock arrival, skew, recovery, power and IR figures
 come from the two sign-off reports. The clock arrival at the tiles'
