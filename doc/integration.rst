@@ -10,34 +10,23 @@ beat formats and registers are in *Vantaa-ATTN specification* and
 *Vantaa-ATTN interface*. These notes give what you need to place it in the
 chip, clock it, reset it, test it and feed it power.
 
-The notes describe the design of release 1.0, built by one ``make
-signoff`` run from a clean checkout of commit b9be1b8 (*Release build*).
-Its final tile is run tile-eco-r2 and its final top is run top-eco-r4. The
-tile ends in ``SIGNOFF PASS`` and the top in ``SIGNOFF OPEN`` with only the
-die area goal open (86,200 um2 against 81,600 um2), at +2.7 ps of setup at
-SS and +5.0 ps of hold at FF.
+The notes describe the build of commit 7a2e4b0, made by one ``make
+signoff`` run from a clean checkout (*SRAM setup derate build*). Its final
+tile is run tile-eco-s2 and its final top is run top-eco-s4, and ``make
+handoff`` collects the files of these two runs. The tile ends in ``SIGNOFF
+PASS`` and the top in ``SIGNOFF OPEN`` with only the die area goal open
+(86,200 um2 against 81,600 um2), at +4.6 ps of setup at SS and +4.2 ps of
+hold at FF.
 
-Release 1.0 timed the SRAMs' setup times at their typical values. The
-build of commit 7a2e4b0 derates them to SS (*SRAM setup derate build*). Its
-tile is the release tile to the last figure, and its top (run top-eco-s4)
-meets +4.6 ps of setup at SS and +4.2 ps of hold at FF, with +274.4 ps at
-the worst SRAM input, 1.81% of IR drop and the same die. The other figures
-of that top were not read again for these notes, so they stay those of
-top-eco-r4.
-
-Every measured figure in these notes was read on runs tile-eco-r2 and
-top-eco-r4. The timing, clock arrival, skew, recovery, power and IR figures
-come from the two sign-off reports. The clock arrival at the tiles'
-registers, the chain lengths, the scan shift simulation, the slice report
-and the utilization come from ``make own-checks`` in the same build. The
-outline, Liberty and hand-off figures were read in the files that the build
-wrote. The slack of each port interface in *Ports* was read after the
-build, on the release top with the sign-off run's parasitics. The rebuilt
-tile equals the tile of run tile-eco-4, the last tile before the
-release, in every sign-off figure, and its abstract and Liberty views are
-the same files. *Open misses* gives what is still open. A figure taken from
-the specification is a target, and every measured figure names the run
-that made it.
+Every measured figure in these notes was read on that build. The timing,
+clock arrival, skew, recovery, power and IR figures come from the two
+sign-off reports. The clock arrival at the tiles' registers, the chain
+lengths, the scan shift simulation, the slice report and the utilization
+come from ``make own-checks`` on the build. The outline, Liberty and input
+port figures were read in the databases and files that ``make handoff``
+collected. *Open misses* gives what is still open. A figure taken from the
+specification is a target, and every measured figure names the run that
+made it.
 
 Placement in the chip
 ---------------------
@@ -65,9 +54,9 @@ Outline figures
 Every figure that depends on the outline stands in this table and nowhere
 else in these notes. Positions are in um from the unit's south-west corner.
 Tile frame positions are from the tile's own south-west corner, unrotated.
-They were read from the layout of run top-eco-r4 and the abstract of run
-tile-eco-r2, and a pin's position is the centre of its shape. The bump grid
-is the one that the sign-off run of top-eco-r4 fed.
+They were read from the layout of run top-eco-s4 and the abstract of run
+tile-eco-s2, and a pin's position is the centre of its shape. The bump grid
+is the one that the sign-off run of top-eco-s4 fed.
 
 .. list-table::
    :header-rows: 1
@@ -228,11 +217,11 @@ the north.
    * - tile, outer edge
      - ``scan_in[i]`` beside ``scan_out[i]``, for i = 0 to 11
 
-The sign-off run of top-eco-r4 met every port budget. Its least input setup
-slack was +2.7 ps at SS, on ``kv_data[39]``, so the KV port has no margin
-beyond its 500 ps, and the query port has +4.0 ps beyond its 450 ps. The
-table gives the least slack of each interface in ``func``, setup at SS and
-hold at FF, where each is least, with the port that has it.
+The sign-off run of top-eco-s4 met every port budget. Its least input setup
+slack was +4.6 ps at SS, on ``kv_data[55]``, so the KV port has almost no
+margin beyond its 500 ps, and the query port has +11.2 ps beyond its 450 ps.
+The table gives the least slack of each interface in ``func``, with the port
+that has it.
 
 .. list-table::
    :header-rows: 1
@@ -240,48 +229,48 @@ hold at FF, where each is least, with the port that has it.
    * - interface
      - input setup, SS
      - output setup, SS
-     - input hold, FF
+     - input hold, SS
      - output hold, FF
    * - KV
-     - +2.7 ps (``kv_data[39]``)
-     - +215.6 ps (``kv_ready``)
-     - +24.8 ps (``kv_data[22]``)
-     - +64.6 ps (``kv_ready``)
+     - +4.6 ps (``kv_data[55]``)
+     - +201.6 ps (``kv_ready``)
+     - +69.1 ps (``kv_tag[0]``)
+     - +63.1 ps (``kv_ready``)
    * - query
-     - +4.0 ps (``query_valid``)
-     - +333.3 ps (``query_ready``)
-     - +23.3 ps (``query_data[7]``)
-     - +67.9 ps (``query_ready``)
+     - +11.2 ps (``query_data[42]``)
+     - +235.6 ps (``query_ready``)
+     - +42.3 ps (``query_data[33]``)
+     - +84.5 ps (``query_ready``)
    * - match flags
-     - +64.2 ps (``match_valid``)
-     - +332.5 ps (``match_ready``)
-     - +34.2 ps (``match_flags[11]``)
-     - +75.4 ps (``match_ready``)
+     - +39.7 ps (``match_valid``)
+     - +343.7 ps (``match_ready``)
+     - +139.9 ps (``match_valid``)
+     - +78.7 ps (``match_ready``)
    * - output
-     - +45.9 ps (``out_ready``)
-     - +272.6 ps (``out_valid``)
-     - +30.9 ps (``out_ready``)
-     - +56.7 ps (``out_data[1]``)
+     - +27.6 ps (``out_ready``)
+     - +270.7 ps (``out_valid``)
+     - +106.2 ps (``out_ready``)
+     - +58.3 ps (``out_data[57]``)
    * - APB3
-     - +4,239.6 ps (``apb_paddr[2]``)
-     - +4,475.8 ps (``apb_pready``)
-     - +8.7 ps (``apb_pwdata[3]``)
-     - +52.4 ps (``apb_prdata[26]``)
+     - +4,307.6 ps (``apb_paddr[2]``)
+     - +4,487.2 ps (``apb_pready``)
+     - +29.1 ps (``apb_pwdata[3]``)
+     - +52.5 ps (``apb_prdata[22]``)
    * - scan bits
-     - +351.5 ps (``scan_in[92]``)
-     - +386.8 ps (``scan_out[11]``)
-     - +15.9 ps (``scan_in[28]``)
-     - +47.2 ps (``scan_out[4]``)
+     - +356.1 ps (``scan_in[22]``)
+     - +365.9 ps (``scan_out[11]``)
+     - +63.0 ps (``scan_in[11]``)
+     - +62.2 ps (``scan_out[0]``)
 
-The sign-off report gives the least input and output setup slack and the
-least output hold slack. It does not give the hold slack of the inputs
-apart, so the table was read with ``scripts/studies/port_slack.tcl`` on the
-database of top-eco-r4 with the sign-off run's SPEF, one session a corner
-(``STUDY_CORNER=slow`` and ``fast``, one thread each). The script's worst
-setup and hold slack over the whole design equal the sign-off report's at
-both corners (+2.7 ps and +20.3 ps at SS, +238.9 ps and +5.0 ps at FF). At
-SS the least hold slack is +29.6 ps at the inputs (``apb_pwdata[3]``) and
-+89.8 ps at the outputs (``scan_out[4]``).
+The output columns come from the sign-off run's timing report, which gives
+the slack of each output port at each corner. The input columns come from
+the comparison step of ``make handoff`` (*Hand-off files*), which times the
+final netlist at SS with the sign-off run's parasitics and records the setup
+and hold slack at every input port. Its worst setup and hold slack equal
+the sign-off report's at SS (+4.6 ps and +26.2 ps). The sign-off report
+does not give the inputs' hold slack at FF port by port, so the table
+leaves it out. Sign-off's hold check at FF covers those paths too and met
+every path in the unit with at least +4.2 ps.
 
 Clocks
 ------
@@ -327,28 +316,28 @@ top's registers. Balance the neighbours' registers to that arrival.
      - FF
      - run
    * - ``core_clk``, mean at the top's registers (the budgets' reference)
-     - 561.9 ps
-     - 439.0 ps
-     - 369.5 ps
-     - top-eco-r4 sign-off
+     - 565.3 ps
+     - 442.0 ps
+     - 371.8 ps
+     - top-eco-s4 sign-off
    * - ``apb_clk``, mean at the APB registers
-     - 71.8 ps
-     - 53.7 ps
-     - 43.9 ps
-     - top-eco-r4 sign-off
+     - 71.9 ps
+     - 53.9 ps
+     - 44.0 ps
+     - top-eco-s4 sign-off
    * - ``core_clk``, port registers off that mean, at most
-     - 42.1 ps
-     - 34.9 ps
-     - 31.3 ps
-     - top-eco-r4 sign-off (limit 50 ps)
+     - 40.2 ps
+     - 33.0 ps
+     - 29.2 ps
+     - top-eco-s4 sign-off (limit 50 ps)
    * - ``core_clk``, mean at the tiles' registers, flat
-     - 787.4 ps
+     - 796.9 ps
      - not measured
-     - 513.2 ps
-     - clock report on top-eco-r4 and tile-eco-r2
+     - 521.8 ps
+     - clock report on top-eco-s4 and tile-eco-s2
 
 The Liberty views time every port from the clock pin, with the unit's tree
-inside. The table gives two ports of the views of top-eco-r4, at the
+inside. The table gives two ports of the views of top-eco-s4, at the
 smallest load of the output table (1.44 fF). Use the larger of the rising
 and falling figures.
 
@@ -359,11 +348,11 @@ and falling figures.
      - ``kv_ready`` after the ``core_clk`` edge, rising and falling
      - ``kv_valid`` hold after the edge, rising and falling
    * - slow
-     - 793 ps, 800 ps
-     - 364 ps, 381 ps
+     - 804 ps, 813 ps
+     - 381 ps, 386 ps
    * - fast
-     - 491 ps, 500 ps
-     - 276 ps, 275 ps
+     - 499 ps, 504 ps
+     - 274 ps, 274 ps
 
 If you time the unit by its views, they carry the tree already, and a
 neighbour clocked at the mean arrival above sees the budgets of *Ports*.
@@ -405,8 +394,8 @@ Either reset may be asserted alone in mid-traffic. The core reset's 50 ns
 covers five ``apb_clk`` periods, so the APB side always sees it. The paths
 from the reset pins are bounded to 1 ns (``core_rst_n``) and 10 ns
 (``apb_rst_n``) and have no hold check, so you need not time the resets
-against either clock. Sign-off of top-eco-r4 met the recovery check of the
-core synchronizer with +961 ps at SS.
+against either clock. Sign-off of top-eco-s4 met the recovery check of the
+core synchronizer with +977 ps at SS.
 
 Scan
 ----
@@ -439,7 +428,7 @@ flops within one partition and one clock, and has its own ``scan_in`` and
      - 382
      - ``core_clk``
 
-The chain lengths are those of run top-eco-r4 and run tile-eco-r2, as the
+The chain lengths are those of run top-eco-s4 and run tile-eco-s2, as the
 floorplan checks of ``make own-checks`` counted them. Each level's results
 hold the flops of every chain in shift order (``vantaa_attn.scan_chains.tsv``
 and ``attn_tile.scan_chains.tsv``).
@@ -456,8 +445,8 @@ ASAP7's scan flop has only an inverted output, so each chain inverts the
 data at every flop. A chain of odd length (383) returns the pattern inverted
 at its ``scan_out``, and a chain of even length returns it as shifted in.
 The project's scan shift simulation shifted a pattern through all 109 chains
-of the routed top, the tiles' chains included, on top-eco-r4 (``make
-own-checks`` in the release build).
+of the routed top, the tiles' chains included, on top-eco-s4 (``make
+own-checks`` on the build).
 
 Of the test modes, only shift was signed off. Capture, at speed or slow,
 runs with ``test_mode`` at 1 and ``scan_en`` at 0, and no such mode was
@@ -503,7 +492,7 @@ M1, M2 and M5 to M8 where the unit's grid ends at the die edge.
 The IR figures assume 16 um bumps on a 25 um grid with the rails
 alternating, so each rail has a bump every 50 um along a row and along a
 column (positions in *Outline figures*). Each bump feeds the M9 straps of its
-rail that lie under it. The sign-off run of top-eco-r4 fed VDD at 348
+rail that lie under it. The sign-off run of top-eco-s4 fed VDD at 348
 points and VSS at 342. The analysis is static at TT with the workload's
 activity, and takes each bump as an ideal supply, so the drop in the
 package and in the chip's grid above the bumps is not counted. A bump map
@@ -527,12 +516,12 @@ the two levels need not coincide.
      - 1.0%
      - 0.88% (6.2 mV)
      - 0.66% (4.6 mV)
-     - tile-eco-r2 sign-off
+     - tile-eco-s2 sign-off
    * - ``vantaa_attn``
      - 2.0%
      - 1.71% (12.0 mV), in ``u_key_memory_a``
      - 1.81% (12.7 mV), in ``u_key_memory_a``
-     - top-eco-r4 sign-off
+     - top-eco-s4 sign-off
    * - sum
      - 3.0%
      - 2.59%
@@ -542,7 +531,7 @@ the two levels need not coincide.
 The power below was measured at TT on the bench's sustained workload, with
 activity from a run without cell delays, so glitch power is left out. The
 specification counts 3 mW for each 256x64 SRAM and 2 mW for every other
-SRAM. The sign-off run of top-eco-r4 counted each SRAM at its Liberty power
+SRAM. The sign-off run of top-eco-s4 counted each SRAM at its Liberty power
 in the workload (2.82 mW) plus that figure, in the total and in the IR
 analysis alike.
 
@@ -556,27 +545,27 @@ analysis alike.
    * - ``attn_tile``
      - 8
      - 12.92 mW
-     - tile-eco-r2 sign-off
+     - tile-eco-s2 sign-off
    * - ``fakeram_256x64``
      - 2
      - 5.82 mW (2.82 mW and 3 mW)
-     - top-eco-r4 sign-off
+     - top-eco-s4 sign-off
    * - ``fakeram7_256x32``
      - 4
      - 4.82 mW (2.82 mW and 2 mW)
-     - top-eco-r4 sign-off
+     - top-eco-s4 sign-off
    * - ``fakeram7_128x64``
      - 1
      - 4.82 mW (2.82 mW and 2 mW)
-     - top-eco-r4 sign-off
+     - top-eco-s4 sign-off
    * - the top's own cells
      - 
-     - 8.0 mW
-     - top-eco-r4 sign-off
+     - 8.1 mW
+     - top-eco-s4 sign-off
    * - unit
      - 
-     - 147.1 mW
-     - top-eco-r4 sign-off
+     - 147.2 mW
+     - top-eco-s4 sign-off
 
 Power at SS and FF, dynamic IR drop and electromigration were not measured.
 
@@ -621,7 +610,7 @@ SRAM power figures, and are estimates:
 
 * every timing figure of a path that touches an SRAM, at the top and in
   flat timing,
-* the top's power (147.1 mW) and its IR drop (1.71% and 1.81%),
+* the top's power (147.2 mW) and its IR drop (1.71% and 1.81%),
 * the top's Liberty views, which were written with the same SRAM view.
 
 The top's GDS holds the three SRAM masters as empty cells. DRC and LVS took
@@ -632,25 +621,19 @@ Hand-off files
 --------------
 
 ``make handoff`` collects each level's files into ``build/handoff/LEVEL/``
-with a manifest. The table gives where each file comes from. For release
-1.0 the target collected the files of runs tile-eco-r2 and top-eco-r4, and
-each manifest names commit b9be1b8, the level's database and its sign-off
-verdict (``PASS`` for the tile, ``OPEN`` for the top). Every file of the
-collection has the checksum that its manifest gives.
-
-The top's pin order in that collection is the file written again from
-top-eco-r4 for the release commit (*Release build*, Own checks), and not
-the file of commit b9be1b8, on which the pin order check had failed. Its
-manifest row gives the right checksum but names a source outside the
-build's checkout, and the working tree that the manifest reports shows no
-change to the pin order.
+with a manifest. The table gives where each file comes from. For this
+build the target collected the files of runs tile-eco-s2 and top-eco-s4.
+Each manifest names the level's database, its sign-off verdict (``PASS``
+for the tile, ``OPEN`` for the top) and the commit at collection, 3bd37aa,
+whose checkout differed from the commit only in ``runs/signoff.csv``. Every
+file of the collection has the checksum that its manifest gives.
 
 .. list-table::
    :header-rows: 1
 
    * - file
-     - ``attn_tile`` (tile-eco-r2)
-     - ``vantaa_attn`` (top-eco-r4)
+     - ``attn_tile`` (tile-eco-s2)
+     - ``vantaa_attn`` (top-eco-s4)
    * - GDS
      - the tile's layout
      - the unit's layout with the tile's GDS merged and the SRAMs empty
@@ -693,15 +676,16 @@ second session that cannot reach the sign-off Tcl must time the design from
 the resolved file alone as the original does, to within 0.1 ps in worst
 slack, unconstrained endpoints and the slack at every endpoint and input
 port (*Hand-off*, Resolved SDCs). Sign-off picks its reference register
-again at each corner, so at FF the worst port paths from the resolved file
-differ from sign-off's by up to 5.2 ps, and every port's hold slack stays
-positive. In ``shift``, time the clock gates with an ICG view whose clock
+again at each corner, and the resolved file keeps the one picked at SS, so
+at FF its port paths differ from sign-off's by the difference between the
+two registers' clock arrivals. That difference was not measured on this
+build. In ``shift``, time the clock gates with an ICG view whose clock
 arcs carry no ``when`` condition, because with the kit's view OpenSTA
 passes no clock through a gate whose SE is held at 1 and leaves the
-registers behind it untimed. The slice report of ``make
-own-checks`` in the release build found all 3,937 slice registers within
-2 um of their scripted sites, none of them off its site, in the tile of run
-tile-eco-r2 and in each of ``u_tile_0`` to ``u_tile_7`` of run top-eco-r4.
+registers behind it untimed. The slice report of ``make own-checks`` on
+the build found all 3,937 slice registers within 2 um of their scripted
+sites, none of them off its site, in the tile of run tile-eco-s2 and in
+each of ``u_tile_0`` to ``u_tile_7`` of run top-eco-s4.
 
 Open misses
 -----------
@@ -716,12 +700,12 @@ its best figure.
      - figure
      - reason
    * - ``vantaa_attn:goals:die_area_um2``
-     - 86,200 um2 against at most 81,600 um2 (top-eco-r4, as in top-eco-6)
+     - 86,200 um2 against at most 81,600 um2 (top-eco-s4)
      - The edge strips for the tiles' scan pins and a 94.6 um west end. The
        abutted outline meets the area but did not route in three attempts
        (*Abutted outline*).
    * - ``top_utilization``
-     - 40.5% routed against 53% (top-eco-r4, as in top-eco-6)
+     - 40.5% routed against 53% (top-eco-s4)
      - The spine of 37 rows is the lowest tried that routes, and no spine
        height reaches 53% at 7:1 with the hardened tile (*Design review*,
        rows R4-1 and R5-4). The abutted outline, with or without a spine
@@ -729,18 +713,16 @@ its best figure.
 
 Note also these points:
 
-* The release build ran both levels' sign-off and every ECO round from
-  one ``make signoff``, and its make still exited with an error, because
-  two of the project's own checks failed. The pin order check failed on
-  five tile scan ports that had moved by less than 0.1 um, and it passed
-  once the pin order was written again for the release. The top floorplan
-  check failed on the utilization in *Open misses* (*Release build*).
+* The build ran both levels' sign-off and every ECO round from one ``make
+  signoff``, and its make still exited with an error, because the top
+  floorplan check of ``make own-checks`` failed on the utilization in
+  *Open misses*. Every other own check passed.
 * Both rails of the top peak at the supply pins of ``u_key_memory_a``
   (VDD 1.71%, VSS 1.81%), so the top keeps 0.19 points of its 2.0%.
 * The tiles' Liberty views carry no on-chip variation. The top's
   constraints give the tiles' clock pins 10 ps more hold uncertainty to
   stand for it (*Tile boundary hold*). Use the same when you time the
   tiles by their views.
-* DRC of top-eco-r4 ran on 188 of the unit's 936 windows. ASAP7 has no
+* DRC of top-eco-s4 ran on 188 of the unit's 936 windows. ASAP7 has no
   LVS deck, so LVS traced the metal to the cells' pins and extracted no
   device.
