@@ -267,10 +267,11 @@ the slack of each output port at each corner. The input columns come from
 the comparison step of ``make handoff`` (*Hand-off files*), which times the
 final netlist at SS with the sign-off run's parasitics and records the setup
 and hold slack at every input port. Its worst setup and hold slack equal
-the sign-off report's at SS (+4.6 ps and +26.2 ps). The sign-off report
-does not give the inputs' hold slack at FF port by port, so the table
-leaves it out. Sign-off's hold check at FF covers those paths too and met
-every path in the unit with at least +4.2 ps.
+the sign-off report's at SS (+4.6 ps and +26.2 ps). At FF the sign-off
+report gives only each endpoint's worst hold path, which need not start at
+an input port, so the table leaves the inputs' hold at FF out. Sign-off's
+hold check at FF covers those paths too and met every path in the unit with
+at least +4.2 ps.
 
 Clocks
 ------
