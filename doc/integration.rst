@@ -722,8 +722,11 @@ Note also these points:
   (VDD 1.71%, VSS 1.81%), so the top keeps 0.19 points of its 2.0%.
 * The tiles' Liberty views carry no on-chip variation. The top's
   constraints give the tiles' clock pins 10 ps more hold uncertainty to
-  stand for it (*Tile boundary hold*). Use the same when you time the
-  tiles by their views.
+  stand for it (*Tile boundary hold*). A pin's uncertainty replaces its
+  clock's, so the same pins also carry the 30 ps setup uncertainty of
+  ``core_clk``. Use both when you time the tiles by their views. The views
+  also hide the late derate from the setup checks at the tiles' pins, and
+  only flat timing judges it.
 * DRC of top-eco-s4 ran on 188 of the unit's 936 windows. ASAP7 has no
   LVS deck, so LVS traced the metal to the cells' pins and extracted no
   device.
