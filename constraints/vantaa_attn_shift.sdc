@@ -14,8 +14,9 @@ set_clock_uncertainty -hold 8 [get_clocks {core_clk apb_clk}]
 # which flat timing sees and the views hide: u_tile_1/key_valid read +8.4 ps through the view and
 # -1.5 ps flat (run top-eco-4). The tiles' clock pins carry that much more hold uncertainty.
 # A pin's uncertainty replaces its clock's for every check at that pin, so the pins restate the
-# setup uncertainty of core_clk as well.
-set_clock_uncertainty -setup 30 -hold 18 [get_pins u_tile_*/core_clk]
+# setup uncertainty of core_clk as well. OpenSTA takes one value a command.
+set_clock_uncertainty -setup 30 [get_pins u_tile_*/core_clk]
+set_clock_uncertainty -hold 18 [get_pins u_tile_*/core_clk]
 
 # Mode
 # Hold test_mode and scan_en at 1, because the tester shifts with both high throughout.
