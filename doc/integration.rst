@@ -18,6 +18,14 @@ PASS`` and the top in ``SIGNOFF OPEN`` with only the die area goal open
 (86,200 um2 against 81,600 um2), at +4.6 ps of setup at SS and +4.2 ps of
 hold at FF.
 
+That build's constraints gave the tiles' clock pins hold uncertainty alone,
+so its setup checks at the tiles' input pins ran without uncertainty. The
+constraints of commit 9bce0c9 on give those pins ``core_clk``'s 30 ps setup
+uncertainty as well, and no top built on them has been signed off. The SDC
+files that ``make handoff`` collected from top-eco-s4 lack the setup line,
+so add ``set_clock_uncertainty -setup 30 [get_pins u_tile_*/core_clk]``
+when you time the unit through the tiles' views.
+
 Every measured figure in these notes was read on that build. The timing,
 clock arrival, skew, recovery, power and IR figures come from the two
 sign-off reports. The clock arrival at the tiles' registers, the chain

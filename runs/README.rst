@@ -4,7 +4,10 @@ Runs
 This folder keeps the table of the flow runs of Vantaa-ATTN and a short
 record of each run that decided something. Every figure is from the slow
 corner (SS, 0.63 V, 100 C) with 5% OCV, 30 ps setup uncertainty, scan flops
-and clock gates in, unless the table says otherwise. Figures through the
+and clock gates in, unless the table says otherwise. The top's runs from
+top-eco-5 up to the tile pin uncertainty build timed the setup checks at the
+tiles' input pins without uncertainty, because their constraints gave the
+tiles' clock pins hold uncertainty alone. Figures through the
 SRAMs rest on their typical-only Liberty with the project's derates and are
 estimates.
 
@@ -674,3 +677,37 @@ holds later runs within 2% of them.
      - not run
      - not measured
      - *Abutted outline*
+   * - tile-u1
+     - ``attn_tile``
+     - tile pin uncertainty build, the same inputs as tile-s1, detailed
+       route, fill, GDS
+     - -18.5 (ECO estimate on sign-off's parasitics)
+     - -82.7
+     - +3.9 at FF (ECO estimate)
+     - 0
+     - 0 (router)
+     - not read
+     - *Tile pin uncertainty build*
+   * - tile-eco-u1, tile-eco-u2
+     - ``attn_tile``
+     - the two ECO rounds of that build, signed off (``SIGNOFF PASS
+       attn_tile: 26 passed`` with ``--record``), the same figures as
+       tile-eco-s2
+     - +7.5 (sign-off, SS)
+     - 0
+     - +6.0 (FF)
+     - not reported
+     - 0
+     - 4,860.6 (sign-off)
+     - *Tile pin uncertainty build*
+   * - top-u1
+     - ``vantaa_attn``
+     - tile pin uncertainty build on tile-u1's routed views, with 30 ps of
+       setup uncertainty at the tiles' clock pins, detailed route, fill, GDS
+     - -8.1 (ECO estimate on sign-off's parasitics)
+     - -9.9 (ECO estimate)
+     - -5.2 at FF (ECO estimate)
+     - 0
+     - 0 (router)
+     - not reported
+     - *Tile pin uncertainty build*

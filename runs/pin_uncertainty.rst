@@ -1,0 +1,144 @@
+Tile pin uncertainty build
+==========================
+
+This record covers the build of commit 9bce0c9, whose top constraints give
+the tiles' clock pins ``core_clk``'s 30 ps setup uncertainty as well as their
+18 ps hold uncertainty. It is one ``make -j3 signoff SIGNOFF_ARGS=--record
+NUM_CORES=8`` run on a fresh clone, with an empty ``build/`` and an empty
+``HOME``. The runs are named tile-u1, tile-eco-u1 and tile-eco-u2 for the
+tile, and top-u1 and top-eco-u1 to top-eco-u4 for the top.
+
+The top of this build is not signed off. The make was stopped during the
+top's ECO rounds, and the top's views, its sign-off, the own checks and the
+hand-off did not run. *Open items* below gives what is left.
+
+What changed since the SRAM setup derate build
+----------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - SRAM setup derate build (commit 7a2e4b0)
+     - this build (commit 9bce0c9)
+   * - setup uncertainty at the tiles' clock pins
+     - none, since a pin's uncertainty replaces its clock's, and the pins
+       had ``-hold 18`` alone
+     - 30 ps, the same as ``core_clk``
+   * - hold uncertainty at the tiles' clock pins
+     - 18 ps
+     - 18 ps
+
+The change reaches every top stage from synthesis on, in both modes. The
+tile's inputs did not change.
+
+Stages
+------
+
+The machine of this build is a 15-core Xeon at 2.0 GHz, on which each stage
+took between 1.6 and 2.7 times its time in the SRAM setup derate build. The
+tile's ECO rounds and the top's route ran side by side here, as make
+schedules them, and each took about 2.6 times as long.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - threads
+     - wall time (s)
+   * - tile synthesis, floorplan, placement, clock tree
+     - 14
+     - 147, 118, 459, 181
+   * - tile route, final (tile-u1)
+     - 14
+     - 2,558, 213
+   * - tile ECO rounds with their extractions (tile-eco-u1, tile-eco-u2)
+     - 6
+     - 6,125
+   * - top synthesis, floorplan, placement, clock tree
+     - 8
+     - 124, 171, 462, 238
+   * - top route, final (top-u1)
+     - 8
+     - 6,358, 339
+
+A first attempt, on commit 871e3b1, gave the pins both values in one
+``set_clock_uncertainty`` command. OpenSTA takes one value a command and
+stopped the top's synthesis on it (STA-0567). The second attempt took up
+the tile's finished stages by their content hashes and ran the tile's ECO
+rounds again from their start.
+
+Tile
+----
+
+No input of the tile changed. Its sign-off reads the figures of tile-eco-s2
+to the last digit, setup +7.5 ps at SS, hold +6.0 ps at FF, cell area
+4,860.6 um2, wire length 193,888 um, power 12.92 mW and IR drop 0.88%, and
+ends in ``SIGNOFF PASS attn_tile: 26 passed`` (the ``record`` check is not
+applicable in a run that writes the record). The figures that it wrote to
+``runs/signoff.csv`` equal the ones there.
+
+Top
+---
+
+The routed top (top-u1) is not the same layout as top-s1. The first ECO
+round read it on sign-off's parasitics with the flow constraints, in which
+``scan_en`` is free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, ECO round's estimate
+     - top-s1
+     - top-u1
+   * - setup at SS (ps)
+     - -35.3
+     - -8.1
+   * - hold at FF (ps)
+     - -17.0
+     - -5.2
+   * - slew misses
+     - 6
+     - 10
+
+The round's repair reached +10.4 ps setup and +5.4 ps hold by its own
+estimate before routing again.
+
+Setup at the tiles' input pins
+------------------------------
+
+``scripts/studies/tile_pin_setup.tcl`` timed top-u1 in ``func`` at SS, on
+sign-off's SS parasitics of the first ECO round, with the tile's views of
+tile-eco-u2. It reports the worst setup path to each tile input pin, first
+with the constraints as they are and then with the pins' setup uncertainty
+at 0, which is how the constraints before commit 9bce0c9 timed them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - setup uncertainty at the tiles' clock pins
+     - worst setup at a tile input pin
+     - pins under 30 ps
+     - worst setup of every path
+   * - 30 ps
+     - +234.1 ps, ``u_tile_3/key_tag[0]`` from the west spine stage
+     - 0 of 984
+     - -0.9 ps
+   * - 0 ps
+     - +264.1 ps, the same path
+     - 0 of 984
+     - -0.9 ps
+
+The paths into the tiles start at spine registers about 70 um from the
+pins, inside a 250 ps budget, and the uncertainty moves none of them near
+the top's worst path. The study ran on the routed top before its ECO rounds
+and not on a signed-off top. It was not run on top-eco-s4, whose database
+was not kept.
+
+Open items
+----------
+
+* The top's ECO rounds (top-eco-u1 to top-eco-u4), its views, its sign-off,
+  the own checks, the own checks' faults and the hand-off have not run on
+  this build. The figures of ``README.rst`` and ``doc/integration.rst``
+  remain those of the SRAM setup derate build.
