@@ -286,6 +286,26 @@ ci-tile: attn_tile-early attn_tile-check
 
 ci-top: vantaa_attn-synth
 	signoff run $(TOP_SIGNOFF) -D tile_views=$(TILE_VIEWS) --early $(TOP_RESULTS)/1_2_yosys.v --out $(BUILD_DIR)/signoff_early_vantaa_attn
+	$(MAKE) uncertainty-check uncertainty-check-case
+
+# Pin uncertainty
+# The sign-off command judges a pin's own uncertainty against the strictest clock of the design,
+# so this check times the tiles' clock pins against the clock that reaches them (signoff/pending).
+# It runs on the top's synthesized netlist, and the case must fail.
+.PHONY: uncertainty-check uncertainty-check-case
+uncertainty-check:
+	TILE_VIEWS=$(CURDIR)/$(TILE_VIEWS) scripts/uncertainty_check.sh func constraints/vantaa_attn_func.sdc \
+	    shift constraints/vantaa_attn_shift.sdc
+
+uncertainty-check-case:
+	@status=0; output=$$(TILE_VIEWS=$(CURDIR)/$(TILE_VIEWS) CHECK_WORK=$(BUILD_DIR)/uncertainty_check_case \
+	    scripts/uncertainty_check.sh func tests/cases/uncertainty/hold_alone.sdc 2>&1) || status=$$?; \
+	echo "$$output"; \
+	if [ $$status -ne 0 ] && grep -q "FAIL core_clk setup uncertainty 0.000 ns" <<< "$$output"; then \
+	    echo "uncertainty check case: pass, the pins without setup uncertainty failed"; \
+	else \
+	    echo "uncertainty check case: FAIL the check did not fail on the pins without setup uncertainty"; exit 1; \
+	fi
 
 mutants:
 	signoff run $(TOP_SIGNOFF) --only mutants --out $(BUILD_DIR)/signoff_mutants_vantaa_attn -j 4

@@ -700,7 +700,8 @@ Open misses
 -----------
 
 Each row of ``signoff/pending`` is a miss of the project's own checks, with
-its best figure.
+its best figure, or an item that the sign-off command judges wrongly, whose
+reason starts with ``tool:``.
 
 .. list-table::
    :header-rows: 1
@@ -719,6 +720,13 @@ its best figure.
        height reaches 53% at 7:1 with the hardened tile (*Design review*,
        rows R4-1 and R5-4). The abutted outline, with or without a spine
        zoned by traffic, did not route (*Abutted outline*).
+   * - ``vantaa_attn:sdc:uncertainty/func``,
+       ``vantaa_attn:sdc:uncertainty/shift``
+     - ``apb_clk setup: 0.03 ns``, the tiles' clock pins' own setup
+       uncertainty (constraints of commit 9bce0c9)
+     - tool: the sign-off command reads the pins' 30 ps as ``apb_clk``'s,
+       though only ``core_clk`` reaches them. ``make uncertainty-check``
+       stands in and passes in both modes.
 
 Note also these points:
 

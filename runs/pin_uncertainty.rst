@@ -135,6 +135,23 @@ the top's worst path. The study ran on the routed top before its ECO rounds
 and not on a signed-off top. It was not run on top-eco-s4, whose database
 was not kept.
 
+Sign-off's uncertainty items
+----------------------------
+
+``signoff run --early`` on the top's synthesized netlist of this commit, in
+CI, failed two items of its ``sdc`` check, ``uncertainty/func`` and
+``uncertainty/shift``, each with ``apb_clk setup: 0.03 ns (above 0 and at
+least 0.3)``. The only 30 ps setup uncertainty in the constraints other than
+``core_clk``'s own is the tiles' clock pins', and a study session on top-u1
+found that only ``core_clk`` reaches ``u_tile_0/core_clk`` to
+``u_tile_7/core_clk`` in either mode. The same items passed the constraints
+of commit 7a2e4b0, whose pins had hold uncertainty alone and so no setup
+uncertainty at all. ``signoff/pending`` holds both items as ``tool:`` rows,
+and ``make uncertainty-check`` stands in. It passed on the synthesized
+netlist in both modes (1,776 checks in ``func``, 96 in ``shift``) and failed
+on its deliberate fault, the pins with hold uncertainty alone, with a setup
+uncertainty of 0 at 889 checks.
+
 Open items
 ----------
 
