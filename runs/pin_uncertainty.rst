@@ -38,7 +38,7 @@ Stages
 The machine of this build is a 15-core Xeon at 2.0 GHz, on which each stage
 took between 1.6 and 2.7 times its time in the SRAM setup derate build. The
 tile's ECO rounds and the top's route ran side by side here, as make
-schedules them, and each took about 2.6 times as long.
+schedules them, and took 2.5 and 2.7 times as long.
 
 .. list-table::
    :header-rows: 1
@@ -101,15 +101,40 @@ round read it on sign-off's parasitics with the flow constraints, in which
      - 6
      - 10
 
-The round's repair reached +10.4 ps setup and +5.4 ps hold by its own
-estimate before routing again.
+Each round reads the parasitics that sign-off extracted from the round
+before. The figures are the round script's, on those parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - setup at SS before, after (ps)
+     - hold at FF before, after (ps)
+     - slew misses before
+     - cells added, resized
+     - router markers
+   * - top-eco-u1 (from top-u1)
+     - -8.1, +10.4
+     - -5.2, +5.4
+     - 10
+     - 105, 29
+     - 0
+   * - top-eco-u2
+     - +5.1, +12.1
+     - -2.3, +5.1
+     - 0
+     - 22, 4
+     - not reached
+
+The second round's figures after repair are its estimate before routing.
+The stop came while it routed, so top-eco-u2 has no routed database.
 
 Setup at the tiles' input pins
 ------------------------------
 
 ``scripts/studies/tile_pin_setup.tcl`` timed top-u1 in ``func`` at SS, on
-sign-off's SS parasitics of the first ECO round, with the tile's views of
-tile-eco-u2. It reports the worst setup path to each tile input pin, first
+the SS parasitics that sign-off extracted from it for the first ECO round,
+with the tile's views of tile-eco-u2. It reports the worst setup path to each tile input pin, first
 with the constraints as they are and then with the pins' setup uncertainty
 at 0, which is how the constraints before commit 9bce0c9 timed them.
 
