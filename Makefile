@@ -114,6 +114,10 @@ vantaa_attn-eco: override NUM_CORES = $(TOP_ECO_THREADS)
 TILE_SIGNOFF := signoff/attn_tile.toml -D tile_results=$(BUILD_DIR)/attn_tile/results/asap7/attn_tile
 TOP_SIGNOFF := signoff/vantaa_attn.toml -D top_results=$(BUILD_DIR)/vantaa_attn/results/asap7/vantaa_attn
 
+# Sign-off run folders, which the own checks and the hand-off read
+TILE_SIGNOFF_RUN ?= $(BUILD_DIR)/signoff_attn_tile
+TOP_SIGNOFF_RUN ?= $(BUILD_DIR)/signoff_vantaa_attn
+
 .PHONY: synth floorplan place cts route final views signoff bench early check ci
 synth floorplan place cts route final views early check: %: $(addsuffix -%,$(LEVELS))
 
@@ -288,29 +292,39 @@ ci-top: vantaa_attn-synth
 	signoff run $(TOP_SIGNOFF) -D tile_views=$(TILE_VIEWS) --early $(TOP_RESULTS)/1_2_yosys.v --out $(BUILD_DIR)/signoff_early_vantaa_attn
 	$(MAKE) uncertainty-check uncertainty-check-case
 
-# Pin uncertainty
+# Clock uncertainty
 # The sign-off command judges a pin's own uncertainty against the strictest clock of the design,
-# so this check times the tiles' clock pins against the clock that reaches them (signoff/pending).
-# It runs on the top's synthesized netlist, and the case must fail.
+# so its uncertainty items are held open (signoff/pending) and this check judges what they hide,
+# in both modes. CI runs it on the top's synthesized netlist with the early run's Liberty copies,
+# and the own checks run it on the final top. Each case must fail.
+UNCERTAINTY_MODES := func constraints/vantaa_attn_func.sdc shift constraints/vantaa_attn_shift.sdc
+UNCERTAINTY_EARLY := TILE_VIEWS=$(CURDIR)/$(TILE_VIEWS) CHECK_SIGNOFF_RUN=$(CURDIR)/$(BUILD_DIR)/signoff_early_vantaa_attn
+UNCERTAINTY_CASES := hold_alone:"FAIL core_clk setup uncertainty 0.000 ns" eased_clock:"FAIL clock core_clk setup uncertainty 0.010 ns"
 .PHONY: uncertainty-check uncertainty-check-case
 uncertainty-check:
-	TILE_VIEWS=$(CURDIR)/$(TILE_VIEWS) scripts/uncertainty_check.sh func constraints/vantaa_attn_func.sdc \
-	    shift constraints/vantaa_attn_shift.sdc
+	$(UNCERTAINTY_EARLY) scripts/uncertainty_check.sh $(UNCERTAINTY_MODES)
 
 uncertainty-check-case:
-	@status=0; output=$$(TILE_VIEWS=$(CURDIR)/$(TILE_VIEWS) CHECK_WORK=$(BUILD_DIR)/uncertainty_check_case \
-	    scripts/uncertainty_check.sh func tests/cases/uncertainty/hold_alone.sdc 2>&1) || status=$$?; \
-	echo "$$output"; \
-	if [ $$status -ne 0 ] && grep -q "FAIL core_clk setup uncertainty 0.000 ns" <<< "$$output"; then \
-	    echo "uncertainty check case: pass, the pins without setup uncertainty failed"; \
-	else \
-	    echo "uncertainty check case: FAIL the check did not fail on the pins without setup uncertainty"; exit 1; \
-	fi
+	@missed=0; \
+	for case in $(UNCERTAINTY_CASES); do \
+	    name=$${case%%:*}; expected=$${case#*:}; status=0; \
+	    output=$$($(UNCERTAINTY_EARLY) CHECK_WORK=$(BUILD_DIR)/uncertainty_check_case \
+	        scripts/uncertainty_check.sh func tests/cases/uncertainty/$$name.sdc 2>&1) || status=$$?; \
+	    echo "$$output"; \
+	    if [ $$status -ne 0 ] && grep -q "$$expected" <<< "$$output"; then \
+	        echo "uncertainty check case: pass, $$name failed with \"$$expected\""; \
+	    else \
+	        echo "uncertainty check case: FAIL $$name did not fail with \"$$expected\""; missed=$$((missed + 1)); \
+	    fi; \
+	done; \
+	test $$missed -eq 0
 
 mutants:
 	signoff run $(TOP_SIGNOFF) --only mutants --out $(BUILD_DIR)/signoff_mutants_vantaa_attn -j 4
 
 # Own checks
+UNCERTAINTY_FINAL = TILE_VIEWS=$(CURDIR)/$(TILE_FINAL_VIEWS) CHECK_NETLIST=$(CURDIR)/$(TOP_FINAL)/6_final.v \
+    CHECK_SIGNOFF_RUN=$(CURDIR)/$(TOP_SIGNOFF_RUN)
 # The project's own scripts cover what the sign-off command does not measure. Every one runs, and
 # the target fails if any one fails.
 TILE_FINAL_CHECK := FLOORPLAN_CHECK_ODB=$(CURDIR)/$(TILE_FINAL)/6_final.odb RUN_LOG_NAME_STEM=final_check
@@ -325,7 +339,8 @@ OWN_CHECKS := \
     "$(MAKE) --no-print-directory pin-order-check" \
     "$(TOP_FINAL_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/floorplan_check_top.tcl $(TOP_FINAL_CHECK)" \
     "env TILE_VIEWS=$(CURDIR)/$(TILE_FINAL_VIEWS) FLAT_TOP_RESULTS=$(CURDIR)/$(TOP_FINAL) scripts/flat_timing.sh" \
-    "env TILE_VIEWS=$(CURDIR)/$(TILE_FINAL_VIEWS) CLOCK_REPORT_TOP_RESULTS=$(CURDIR)/$(TOP_FINAL) scripts/clock_report.sh"
+    "env TILE_VIEWS=$(CURDIR)/$(TILE_FINAL_VIEWS) CLOCK_REPORT_TOP_RESULTS=$(CURDIR)/$(TOP_FINAL) scripts/clock_report.sh" \
+    "env $(UNCERTAINTY_FINAL) CHECK_WORK=$(BUILD_DIR)/own_checks_uncertainty scripts/uncertainty_check.sh $(UNCERTAINTY_MODES)"
 
 .PHONY: own-checks own-checks-cases
 own-checks:
@@ -345,6 +360,8 @@ OWN_CHECK_CASES := \
     "python3 scripts/scan_shift.py attn_tile --netlist tests/cases/scan_shift/cut_chain.v --chains tests/cases/scan_shift/long_chain.tsv --work $(BUILD_DIR)/own_checks_case_long_chain" \
     "env TILE_VIEWS=$(CURDIR)/$(TILE_FINAL_VIEWS) FLAT_SDC=tests/cases/flat_timing/fast_clock.sdc FLAT_WORK=$(BUILD_DIR)/own_checks_case_flat_timing scripts/flat_timing.sh" \
     "env TILE_VIEWS=$(CURDIR)/$(TILE_FINAL_VIEWS) FLAT_SDC=tests/cases/flat_timing/sram_typical_setup.sdc FLAT_MODES=func FLAT_CORNERS=slow FLAT_WORK=$(BUILD_DIR)/own_checks_case_flat_sram scripts/flat_timing.sh" \
+    "env $(UNCERTAINTY_FINAL) CHECK_WORK=$(BUILD_DIR)/own_checks_case_uncertainty_hold scripts/uncertainty_check.sh func tests/cases/uncertainty/hold_alone.sdc" \
+    "env $(UNCERTAINTY_FINAL) CHECK_WORK=$(BUILD_DIR)/own_checks_case_uncertainty_clock scripts/uncertainty_check.sh func tests/cases/uncertainty/eased_clock.sdc" \
     "env TILE_VIEWS=$(CURDIR)/$(TILE_FINAL_VIEWS) FLAT_SDC=tests/cases/flat_timing/gated_untimed.sdc FLAT_MODES=shift FLAT_CORNERS=fast FLAT_WORK=$(BUILD_DIR)/own_checks_case_flat_gated scripts/flat_timing.sh" \
     "env TILE_VIEWS=$(CURDIR)/$(TILE_FINAL_VIEWS) CLOCK_REPORT_LEVELS=tile CLOCK_REPORT_TILE_SDC=tests/cases/clock_report/clock_on_reset.sdc CLOCK_REPORT_WORK=$(BUILD_DIR)/clock_report_case scripts/clock_report.sh" \
     "$(MAKE) --no-print-directory pin-order-check PIN_ORDER_LEVELS=attn_tile PIN_ORDER_TILE=tests/cases/pin_order/attn_tile_swapped.txt" \
@@ -398,8 +415,6 @@ pin-order-check:
 # commit. Each file comes from the database that the level's sign-off run read, and a file that is
 # missing, or that differs from what sign-off read, stops the target.
 HANDOFF_DIR := $(BUILD_DIR)/handoff
-TILE_SIGNOFF_RUN ?= $(BUILD_DIR)/signoff_attn_tile
-TOP_SIGNOFF_RUN ?= $(BUILD_DIR)/signoff_vantaa_attn
 
 # Resolved SDCs
 # The mode SDCs take their port budgets from the sign-off command's own Tcl, which an integrator

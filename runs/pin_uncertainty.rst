@@ -177,6 +177,47 @@ netlist in both modes (1,776 checks in ``func``, 96 in ``shift``) and failed
 on its deliberate fault, the pins with hold uncertainty alone, with a setup
 uncertainty of 0 at 889 checks.
 
+Clock uncertainty stand-in
+--------------------------
+
+The first stand-in judged only the ``set_clock_uncertainty`` lines that
+name pins and the paths to the tiles' inputs, so the clocks' own
+uncertainty went unjudged behind the two ``tool:`` rows. It also read the
+flow's Liberty, whose clock gate passes no clock with ``scan_en`` at 1, so
+in ``shift`` it timed only the six tile inputs that no clock gate feeds.
+The reworked check reads every ``set_clock_uncertainty`` back from
+``write_sdc``, judges each clock's own values and each pin's values against
+the clocks that reach the pin, reads the sign-off run's copies of the
+sequential Liberty, and fails a tile input that ends no setup or no hold
+check. These runs were made on the top's synthesized netlist of this build
+with the tile's routed views, in a session of this commit's scripts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - result
+   * - ``func`` and ``shift`` SDCs as committed, Liberty copies of an early
+       sign-off run
+     - pass in each mode, 984 tile inputs timed (1,968 checks), 32
+       constant inputs, 16 unconnected supply pins
+   * - both SDCs with ``core_clk`` setup 10 ps, ``apb_clk`` setup 30 ps and
+       hold 2 ps on both clocks
+     - fail in each mode on all four clock values
+   * - ``tests/cases/uncertainty/eased_clock.sdc`` (``core_clk`` setup 10 ps)
+     - fail, ``clock core_clk setup uncertainty 0.010 ns, below 0.030 ns``
+   * - ``tests/cases/uncertainty/hold_alone.sdc``
+     - fail, the eight pins without setup uncertainty and 984 setup
+       checks at 0 ps
+   * - ``shift`` SDC with the flow's Liberty in place of the copies
+     - fail, 1,680 missing setup and hold checks at tile inputs behind the
+       clock gates
+
+The ``signoff`` command was tried again on the same netlist with ``--early``
+after the rework. It still failed ``uncertainty/func`` and
+``uncertainty/shift`` with ``apb_clk setup: 0.03 ns (above 0 and at least
+0.3)``, so the ``tool:`` rows stay.
+
 Open items
 ----------
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Pin uncertainty check runs
+# Clock uncertainty check runs
 
 set -uo pipefail
 
@@ -24,6 +24,25 @@ command -v sta > /dev/null || fail "sta is not installed"
 libs=$(env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL "$root/flow/common/orfs.sh" vantaa_attn print-SLOW_LIB_FILES \
     "TILE_VIEWS=$tile_views" 2> /dev/null | sed -n 's/^SLOW_LIB_FILES: //p')
 [ -n "$libs" ] || fail "the flow gave no Liberty list"
+
+# Sign-off's Liberty copies
+# The kit's ICG view passes no rising edge with SE held at 1, so in shift every tile input behind
+# a clock gate would have no timed check. The sign-off run's copies of the sequential libraries pass
+# the clock, and every sequential library must come from there.
+signoff_run=${CHECK_SIGNOFF_RUN:-$build/signoff_early_vantaa_attn}
+copies=()
+for lib in $libs; do
+    copy=$signoff_run/liberty/${lib#/}
+    if [ -f "$copy" ]; then
+        copies+=("$copy")
+    elif [[ $(basename "$lib") == *_SEQ_* ]]; then
+        fail "the sign-off run $signoff_run made no copy of $lib"
+    else
+        copies+=("$lib")
+    fi
+done
+libs=${copies[*]}
+echo "uncertainty check: sequential libraries from the sign-off run $signoff_run"
 
 # Limits by mode
 # Each clock's least hold and setup uncertainty, from the specification's limits file.
@@ -51,7 +70,7 @@ while [ $# -gt 0 ]; do
     limits=$(limits_of "$mode") || fail "no limits for $mode"
     log=$work/$(basename "$sdc" .sdc).log
     echo "uncertainty check: $mode with $sdc, log $log"
-    PROJECT_ROOT=$root CHECK_SDC=$sdc CHECK_NETLIST=$netlist CHECK_LIMITS="$limits" CHECK_LIBS="$libs" \
+    PROJECT_ROOT=$root CHECK_SDC=$sdc CHECK_NETLIST=$netlist CHECK_LIMITS="$limits" CHECK_LIBS="$libs" CHECK_WORK=$work \
         timeout 1800 sta -no_splash -exit "$root/scripts/uncertainty_check.tcl" > "$log" 2>&1
     status=$?
     grep "^uncertainty check:" "$log"
