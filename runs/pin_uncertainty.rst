@@ -189,7 +189,9 @@ The reworked check reads every ``set_clock_uncertainty`` back from
 ``write_sdc``, judges each clock's own values and each pin's values against
 the clocks that reach the pin, reads the sign-off run's copies of the
 sequential Liberty, and fails a tile input that ends no setup or no hold
-check. These runs were made on the top's synthesized netlist of this build
+check. It lets a tile's scan input go untimed only where the tile's view
+has no check arc at it, as in the early views that CI takes, which are
+written before the tile's scan stitch. These runs were made on the top's synthesized netlist of this build
 with the tile's routed views, in a session of this commit's scripts.
 
 .. list-table::

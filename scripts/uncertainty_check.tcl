@@ -6,7 +6,8 @@
 # uncertainty of its own must give both values, and each must reach the limits of every clock that
 # reaches the pin, since a pin's value replaces its clock's. Every setup and hold check at the
 # inputs of those pins' cells must carry its capture clock's limits, and an input with no timed
-# check fails unless it is constant or an unconnected supply pin.
+# check fails unless it is constant, an unconnected supply pin or a scan input that its
+# view does not check yet.
 
 proc fail {message} {
     puts "uncertainty check: FAIL $message"
@@ -38,10 +39,13 @@ set ::env(PROJECT_ROOT) $root
 read_sdc $sdc_file
 
 # Report a miss, and count it
+# Print the first ten misses of each kind, so that one kind can't hide another.
 set failed 0
-proc miss {message} {
-    global failed
-    if {$failed < 20} {
+set shown [dict create]
+proc miss {kind message} {
+    global failed shown
+    dict incr shown $kind
+    if {[dict get $shown $kind] <= 10} {
         puts "uncertainty check: FAIL $message"
     }
     incr failed
@@ -86,7 +90,7 @@ foreach line [split [read $stream] \n] {
         set value [expr {[sta::time_ui_sta $value] * 1e9}]
         foreach role $roles {
             if {$value < [least $clock $role] - 1e-6} {
-                miss [format "inter-clock %s uncertainty %.3f ns to %s, below %.3f ns" $role $value $clock [least $clock $role]]
+                miss clock [format "inter-clock %s uncertainty %.3f ns to %s, below %.3f ns" $role $value $clock [least $clock $role]]
             }
         }
     } elseif {[regexp -- {([0-9.]+)\s+\[get_pins \{([^\}]+)\}\]\s*$} $line -> value pin]} {
@@ -110,12 +114,12 @@ set mode_clocks [dict keys $limits]
 foreach clock [all_clocks] {
     set name [get_name $clock]
     if {$name ni $mode_clocks} {
-        miss "clock $name has no limits in this mode"
+        miss clock "clock $name has no limits in this mode"
     }
 }
 foreach clock $mode_clocks {
     if {![llength [get_clocks -quiet $clock]]} {
-        miss "clock $clock of the limits is not defined"
+        miss clock "clock $clock of the limits is not defined"
         continue
     }
     foreach role {setup hold} {
@@ -124,7 +128,7 @@ foreach clock $mode_clocks {
             set value [dict get $clock_values $clock $role]
         }
         if {$value < [least $clock $role] - 1e-6} {
-            miss [format "clock %s %s uncertainty %.3f ns, below %.3f ns" $clock $role $value [least $clock $role]]
+            miss clock [format "clock %s %s uncertainty %.3f ns, below %.3f ns" $clock $role $value [least $clock $role]]
         } else {
             puts [format "uncertainty check: clock %s %s uncertainty %.3f ns, at least %.3f ns" $clock $role $value [least $clock $role]]
         }
@@ -138,38 +142,41 @@ if {[dict size $pin_values] == 0} {
 }
 set ends {}
 set clock_pins {}
+set cell_clock [dict create]
 dict for {name values} $pin_values {
     set pin [get_pins $name]
     lappend clock_pins $pin
     set clocks [get_property $pin clocks]
     if {![llength $clocks]} {
-        miss "no clock reaches $name"
+        miss pin "no clock reaches $name"
     }
     foreach clock $clocks {
         set clock [get_name $clock]
         foreach role {setup hold} {
             if {![dict exists $values $role]} {
-                miss "$name has no $role uncertainty of its own, so its $role checks carry none"
+                miss pin "$name has no $role uncertainty of its own, so its $role checks carry none"
                 continue
             }
             set value [dict get $values $role]
             if {$value < [least $clock $role] - 1e-6} {
-                miss [format "pin %s %s uncertainty %.3f ns, below %s's %.3f ns" $name $role $value $clock [least $clock $role]]
+                miss pin [format "pin %s %s uncertainty %.3f ns, below %s's %.3f ns" $name $role $value $clock [least $clock $role]]
             }
         }
     }
     foreach input [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == input"] {
         lappend ends $input
+        dict set cell_clock $input $pin
     }
 }
 puts "uncertainty check: [llength $clock_pins] pins judged, [llength $ends] inputs of their cells"
 
 # Inputs without a timed check
-# Skip the clock pins themselves, constant inputs and unconnected supply pins. Any other input of
-# the pins' cells must end a setup and a hold check.
+# Skip the clock pins themselves, constant inputs, unconnected supply pins and scan inputs that
+# their view does not check yet. Any other input of the pins' cells must end a setup and a hold check.
 set data_ends {}
 set constant 0
 set supplies 0
+set unstitched 0
 foreach input $ends {
     set name [get_full_name $input]
     if {[lsearch -exact $clock_pins $input] >= 0} continue
@@ -184,17 +191,27 @@ foreach input $ends {
             incr supplies
             continue
         }
-        miss "$name is unconnected"
+        miss untimed "$name is unconnected"
+        continue
+    }
+    # Skip a scan input that its view gives no check yet, as the tile's early views, written before
+    # the tile's scan stitch, do.
+    if {![llength [get_timing_edges -from [dict get $cell_clock $input] -to $input]]} {
+        if {[regexp {/scan_in\[[0-9]+\]$} $name]} {
+            incr unstitched
+            continue
+        }
+        miss untimed "$name has no setup or hold arc in its view"
         continue
     }
     lappend data_ends $input
     foreach {kind role} {max setup min hold} {
         if {![llength [find_timing_paths -to $input -path_delay $kind]]} {
-            miss "$name ends no $role check"
+            miss untimed "$name ends no $role check"
         }
     }
 }
-puts "uncertainty check: [llength $data_ends] data inputs, $constant constant inputs, $supplies supply pins"
+puts "uncertainty check: [llength $data_ends] data inputs, $constant constant inputs, $supplies supply pins, $unstitched scan inputs without a check in their view"
 
 # Uncertainty of each check
 # Read the uncertainty from each endpoint's worst path, since no path object returns it. A path
@@ -218,7 +235,7 @@ foreach {kind role} {max setup min hold} {
         }
         set value [expr {[sta::time_ui_sta [expr {abs($value)}]] * 1e9}]
         if {$value < [least $clock $role] - 1e-6} {
-            miss [format "%s %s uncertainty %.3f ns at %s, below %.3f ns" $clock $role $value $endpoint [least $clock $role]]
+            miss path [format "%s %s uncertainty %.3f ns at %s, below %.3f ns" $clock $role $value $endpoint [least $clock $role]]
         }
         incr checked
     }
