@@ -10,23 +10,18 @@ beat formats and registers are in *Vantaa-ATTN specification* and
 *Vantaa-ATTN interface*. These notes give what you need to place it in the
 chip, clock it, reset it, test it and feed it power.
 
-The notes describe the build of commit 7a2e4b0, made by one ``make
-signoff`` run from a clean checkout (*SRAM setup derate build*). Its final
-tile is run tile-eco-s2 and its final top is run top-eco-s4, and ``make
-handoff`` collects the files of these two runs. The tile ends in ``SIGNOFF
-PASS`` and the top in ``SIGNOFF OPEN`` with only the die area goal open
-(86,200 um2 against 81,600 um2), at +4.6 ps of setup at SS and +4.2 ps of
-hold at FF.
+The notes describe the tile pin uncertainty build (*Tile pin uncertainty
+build*). Its final tile is run tile-eco-u2 and its final top is run
+top-eco-u4, and ``make handoff`` collects the files of these two runs. The
+tile ends in ``SIGNOFF PASS`` and the top in ``SIGNOFF OPEN``, at +20.1 ps
+of setup at SS and +5.1 ps of hold at FF. The top's open items are the die
+area goal (86,200 um2 against 81,600 um2) and two ``tool:`` rows of its
+``sdc`` check (*Open misses*).
 
-That build's constraints gave the tiles' clock pins hold uncertainty alone,
-so its setup checks at the tiles' input pins ran without uncertainty. The
-constraints of commit 9bce0c9 on give those pins ``core_clk``'s 30 ps setup
-uncertainty as well, and no top built on them has been signed off. The SDC
-files that ``make handoff`` collected from top-eco-s4 lack the setup line,
-so add ``set_clock_uncertainty -setup 30 [get_pins u_tile_*/core_clk]``
-when you time the unit through the tiles' views.
-
-Every measured figure in these notes was read on that build. The timing,
+Every measured figure in these notes was read on that build, except the
+outline figures, which were read on the SRAM setup derate build (runs
+tile-eco-s2 and top-eco-s4) and whose floorplan, pin and grid scripts this
+build ran unchanged. The timing,
 clock arrival, skew, recovery, power and IR figures come from the two
 sign-off reports. The clock arrival at the tiles' registers, the chain
 lengths, the scan shift simulation, the slice report and the utilization
@@ -64,7 +59,7 @@ else in these notes. Positions are in um from the unit's south-west corner.
 Tile frame positions are from the tile's own south-west corner, unrotated.
 They were read from the layout of run top-eco-s4 and the abstract of run
 tile-eco-s2, and a pin's position is the centre of its shape. The bump grid
-is the one that the sign-off run of top-eco-s4 fed.
+is the one that the sign-off runs of top-eco-s4 and top-eco-u4 fed.
 
 .. list-table::
    :header-rows: 1
@@ -225,9 +220,9 @@ the north.
    * - tile, outer edge
      - ``scan_in[i]`` beside ``scan_out[i]``, for i = 0 to 11
 
-The sign-off run of top-eco-s4 met every port budget. Its least input setup
-slack was +4.6 ps at SS, on ``kv_data[55]``, so the KV port has almost no
-margin beyond its 500 ps, and the query port has +11.2 ps beyond its 450 ps.
+The sign-off run of top-eco-u4 met every port budget. Its least input setup
+slack was +20.1 ps at SS, on ``kv_data[50]``, so the KV port has little
+margin beyond its 500 ps, and the query port has +21.9 ps beyond its 450 ps.
 The table gives the least slack of each interface in ``func``, with the port
 that has it.
 
@@ -240,46 +235,46 @@ that has it.
      - input hold, SS
      - output hold, FF
    * - KV
-     - +4.6 ps (``kv_data[55]``)
-     - +201.6 ps (``kv_ready``)
-     - +69.1 ps (``kv_tag[0]``)
-     - +63.1 ps (``kv_ready``)
+     - +20.1 ps (``kv_data[50]``)
+     - +193.4 ps (``kv_ready``)
+     - +68.4 ps (``kv_data[33]``)
+     - +65.6 ps (``kv_ready``)
    * - query
-     - +11.2 ps (``query_data[42]``)
-     - +235.6 ps (``query_ready``)
-     - +42.3 ps (``query_data[33]``)
-     - +84.5 ps (``query_ready``)
+     - +21.9 ps (``query_valid``)
+     - +306.0 ps (``query_ready``)
+     - +85.0 ps (``query_data[44]``)
+     - +73.1 ps (``query_ready``)
    * - match flags
-     - +39.7 ps (``match_valid``)
-     - +343.7 ps (``match_ready``)
-     - +139.9 ps (``match_valid``)
-     - +78.7 ps (``match_ready``)
+     - +101.0 ps (``match_flags[22]``)
+     - +329.7 ps (``match_ready``)
+     - +79.3 ps (``match_flags[1]``)
+     - +79.8 ps (``match_ready``)
    * - output
-     - +27.6 ps (``out_ready``)
-     - +270.7 ps (``out_valid``)
-     - +106.2 ps (``out_ready``)
-     - +58.3 ps (``out_data[57]``)
+     - +25.5 ps (``out_ready``)
+     - +263.8 ps (``out_kind[0]``)
+     - +61.6 ps (``out_ready``)
+     - +55.1 ps (``out_data[13]``)
    * - APB3
-     - +4,307.6 ps (``apb_paddr[2]``)
-     - +4,487.2 ps (``apb_pready``)
-     - +29.1 ps (``apb_pwdata[3]``)
-     - +52.5 ps (``apb_prdata[22]``)
+     - +4,309.1 ps (``apb_paddr[4]``)
+     - +4,381.6 ps (``apb_pready``)
+     - +30.1 ps (``apb_pwdata[5]``)
+     - +51.8 ps (``apb_prdata[22]``)
    * - scan bits
-     - +356.1 ps (``scan_in[22]``)
-     - +365.9 ps (``scan_out[11]``)
-     - +63.0 ps (``scan_in[11]``)
-     - +62.2 ps (``scan_out[0]``)
+     - +321.1 ps (``scan_in[90]``)
+     - +439.4 ps (``scan_out[11]``)
+     - +96.6 ps (``scan_in[9]``)
+     - +50.5 ps (``scan_out[8]``)
 
 The output columns come from the sign-off run's timing report, which gives
 the slack of each output port at each corner. The input columns come from
 the comparison step of ``make handoff`` (*Hand-off files*), which times the
 final netlist at SS with the sign-off run's parasitics and records the setup
 and hold slack at every input port. Its worst setup and hold slack equal
-the sign-off report's at SS (+4.6 ps and +26.2 ps). At FF the sign-off
+the sign-off report's at SS (+20.1 ps and +30.1 ps). At FF the sign-off
 report gives only each endpoint's worst hold path, which need not start at
 an input port, so the table leaves the inputs' hold at FF out. Sign-off's
 hold check at FF covers those paths too and met every path in the unit with
-at least +4.2 ps.
+at least +5.1 ps.
 
 Clocks
 ------
@@ -325,28 +320,28 @@ top's registers. Balance the neighbours' registers to that arrival.
      - FF
      - run
    * - ``core_clk``, mean at the top's registers (the budgets' reference)
-     - 565.3 ps
-     - 442.0 ps
-     - 371.8 ps
-     - top-eco-s4 sign-off
+     - 569.3 ps
+     - 445.3 ps
+     - 375.2 ps
+     - top-eco-u4 sign-off
    * - ``apb_clk``, mean at the APB registers
-     - 71.9 ps
-     - 53.9 ps
-     - 44.0 ps
-     - top-eco-s4 sign-off
+     - 71.1 ps
+     - 53.1 ps
+     - 43.2 ps
+     - top-eco-u4 sign-off
    * - ``core_clk``, port registers off that mean, at most
-     - 40.2 ps
-     - 33.0 ps
-     - 29.2 ps
-     - top-eco-s4 sign-off (limit 50 ps)
+     - 43.4 ps
+     - 35.7 ps
+     - 31.9 ps
+     - top-eco-u4 sign-off (limit 50 ps)
    * - ``core_clk``, mean at the tiles' registers, flat
-     - 796.9 ps
+     - 779.8 ps
      - not measured
-     - 521.8 ps
-     - clock report on top-eco-s4 and tile-eco-s2
+     - 507.2 ps
+     - clock report on top-eco-u4 and tile-eco-u2
 
 The Liberty views time every port from the clock pin, with the unit's tree
-inside. The table gives two ports of the views of top-eco-s4, at the
+inside. The table gives two ports of the views of top-eco-u4, at the
 smallest load of the output table (1.44 fF). Use the larger of the rising
 and falling figures.
 
@@ -357,11 +352,11 @@ and falling figures.
      - ``kv_ready`` after the ``core_clk`` edge, rising and falling
      - ``kv_valid`` hold after the edge, rising and falling
    * - slow
-     - 804 ps, 813 ps
-     - 381 ps, 386 ps
+     - 810 ps, 820 ps
+     - 384 ps, 387 ps
    * - fast
-     - 499 ps, 504 ps
-     - 274 ps, 274 ps
+     - 502 ps, 510 ps
+     - 279 ps, 282 ps
 
 If you time the unit by its views, they carry the tree already, and a
 neighbour clocked at the mean arrival above sees the budgets of *Ports*.
@@ -403,8 +398,8 @@ Either reset may be asserted alone in mid-traffic. The core reset's 50 ns
 covers five ``apb_clk`` periods, so the APB side always sees it. The paths
 from the reset pins are bounded to 1 ns (``core_rst_n``) and 10 ns
 (``apb_rst_n``) and have no hold check, so you need not time the resets
-against either clock. Sign-off of top-eco-s4 met the recovery check of the
-core synchronizer with +977 ps at SS.
+against either clock. Sign-off of top-eco-u4 met the recovery check of the
+core synchronizer with +983 ps at SS.
 
 Scan
 ----
@@ -437,7 +432,7 @@ flops within one partition and one clock, and has its own ``scan_in`` and
      - 382
      - ``core_clk``
 
-The chain lengths are those of run top-eco-s4 and run tile-eco-s2, as the
+The chain lengths are those of run top-eco-u4 and run tile-eco-u2, as the
 floorplan checks of ``make own-checks`` counted them. Each level's results
 hold the flops of every chain in shift order (``vantaa_attn.scan_chains.tsv``
 and ``attn_tile.scan_chains.tsv``).
@@ -454,7 +449,7 @@ ASAP7's scan flop has only an inverted output, so each chain inverts the
 data at every flop. A chain of odd length (383) returns the pattern inverted
 at its ``scan_out``, and a chain of even length returns it as shifted in.
 The project's scan shift simulation shifted a pattern through all 109 chains
-of the routed top, the tiles' chains included, on top-eco-s4 (``make
+of the routed top, the tiles' chains included, on top-eco-u4 (``make
 own-checks`` on the build).
 
 Of the test modes, only shift was signed off. Capture, at speed or slow,
@@ -501,7 +496,7 @@ M1, M2 and M5 to M8 where the unit's grid ends at the die edge.
 The IR figures assume 16 um bumps on a 25 um grid with the rails
 alternating, so each rail has a bump every 50 um along a row and along a
 column (positions in *Outline figures*). Each bump feeds the M9 straps of its
-rail that lie under it. The sign-off run of top-eco-s4 fed VDD at 348
+rail that lie under it. The sign-off run of top-eco-u4 fed VDD at 348
 points and VSS at 342. The analysis is static at TT with the workload's
 activity, and takes each bump as an ideal supply, so the drop in the
 package and in the chip's grid above the bumps is not counted. A bump map
@@ -525,12 +520,12 @@ the two levels need not coincide.
      - 1.0%
      - 0.88% (6.2 mV)
      - 0.66% (4.6 mV)
-     - tile-eco-s2 sign-off
+     - tile-eco-u2 sign-off
    * - ``vantaa_attn``
      - 2.0%
      - 1.71% (12.0 mV), in ``u_key_memory_a``
      - 1.81% (12.7 mV), in ``u_key_memory_a``
-     - top-eco-s4 sign-off
+     - top-eco-u4 sign-off
    * - sum
      - 3.0%
      - 2.59%
@@ -540,7 +535,7 @@ the two levels need not coincide.
 The power below was measured at TT on the bench's sustained workload, with
 activity from a run without cell delays, so glitch power is left out. The
 specification counts 3 mW for each 256x64 SRAM and 2 mW for every other
-SRAM. The sign-off run of top-eco-s4 counted each SRAM at its Liberty power
+SRAM. The sign-off run of top-eco-u4 counted each SRAM at its Liberty power
 in the workload (2.82 mW) plus that figure, in the total and in the IR
 analysis alike.
 
@@ -554,27 +549,27 @@ analysis alike.
    * - ``attn_tile``
      - 8
      - 12.92 mW
-     - tile-eco-s2 sign-off
+     - tile-eco-u2 sign-off
    * - ``fakeram_256x64``
      - 2
      - 5.82 mW (2.82 mW and 3 mW)
-     - top-eco-s4 sign-off
+     - top-eco-u4 sign-off
    * - ``fakeram7_256x32``
      - 4
      - 4.82 mW (2.82 mW and 2 mW)
-     - top-eco-s4 sign-off
+     - top-eco-u4 sign-off
    * - ``fakeram7_128x64``
      - 1
      - 4.82 mW (2.82 mW and 2 mW)
-     - top-eco-s4 sign-off
+     - top-eco-u4 sign-off
    * - the top's own cells
      - 
-     - 8.1 mW
-     - top-eco-s4 sign-off
+     - 8.0 mW
+     - top-eco-u4 sign-off
    * - unit
      - 
-     - 147.2 mW
-     - top-eco-s4 sign-off
+     - 147.1 mW
+     - top-eco-u4 sign-off
 
 Power at SS and FF, dynamic IR drop and electromigration were not measured.
 
@@ -619,7 +614,7 @@ SRAM power figures, and are estimates:
 
 * every timing figure of a path that touches an SRAM, at the top and in
   flat timing,
-* the top's power (147.2 mW) and its IR drop (1.71% and 1.81%),
+* the top's power (147.1 mW) and its IR drop (1.71% and 1.81%),
 * the top's Liberty views, which were written with the same SRAM view.
 
 The top's GDS holds the three SRAM masters as empty cells. DRC and LVS took
@@ -631,9 +626,9 @@ Hand-off files
 
 ``make handoff`` collects each level's files into ``build/handoff/LEVEL/``
 with a manifest. The table gives where each file comes from. For this
-build the target collected the files of runs tile-eco-s2 and top-eco-s4.
+build the target collected the files of runs tile-eco-u2 and top-eco-u4.
 Each manifest names the level's database, its sign-off verdict (``PASS``
-for the tile, ``OPEN`` for the top) and the commit at collection, 3bd37aa,
+for the tile, ``OPEN`` for the top) and the commit at collection, bd7c322,
 whose checkout differed from the commit only in ``runs/signoff.csv``. Every
 file of the collection has the checksum that its manifest gives.
 
@@ -641,8 +636,8 @@ file of the collection has the checksum that its manifest gives.
    :header-rows: 1
 
    * - file
-     - ``attn_tile`` (tile-eco-s2)
-     - ``vantaa_attn`` (top-eco-s4)
+     - ``attn_tile`` (tile-eco-u2)
+     - ``vantaa_attn`` (top-eco-u4)
    * - GDS
      - the tile's layout
      - the unit's layout with the tile's GDS merged and the SRAMs empty
@@ -693,8 +688,8 @@ arcs carry no ``when`` condition, because with the kit's view OpenSTA
 passes no clock through a gate whose SE is held at 1 and leaves the
 registers behind it untimed. The slice report of ``make own-checks`` on
 the build found all 3,937 slice registers within 2 um of their scripted
-sites, none of them off its site, in the tile of run tile-eco-s2 and in
-each of ``u_tile_0`` to ``u_tile_7`` of run top-eco-s4.
+sites, none of them off its site, in the tile of run tile-eco-u2 and in
+each of ``u_tile_0`` to ``u_tile_7`` of run top-eco-u4.
 
 Open misses
 -----------
@@ -710,12 +705,12 @@ reason starts with ``tool:``.
      - figure
      - reason
    * - ``vantaa_attn:goals:die_area_um2``
-     - 86,200 um2 against at most 81,600 um2 (top-eco-s4)
+     - 86,200 um2 against at most 81,600 um2 (top-eco-u4)
      - The edge strips for the tiles' scan pins and a 94.6 um west end. The
        abutted outline meets the area but did not route in three attempts
        (*Abutted outline*).
    * - ``top_utilization``
-     - 40.5% routed against 53% (top-eco-s4)
+     - 40.4% routed against 53% (top-eco-u4)
      - The spine of 37 rows is the lowest tried that routes, and no spine
        height reaches 53% at 7:1 with the hardened tile (*Design review*,
        rows R4-1 and R5-4). The abutted outline, with or without a spine
@@ -723,17 +718,17 @@ reason starts with ``tool:``.
    * - ``vantaa_attn:sdc:uncertainty/func``,
        ``vantaa_attn:sdc:uncertainty/shift``
      - ``apb_clk setup: 0.03 ns``, the tiles' clock pins' own setup
-       uncertainty (constraints of commit 9bce0c9)
+       uncertainty (top-eco-u4 sign-off)
      - tool: the sign-off command reads the pins' 30 ps as ``apb_clk``'s,
        though only ``core_clk`` reaches them. ``make uncertainty-check``
-       stands in and passes in both modes.
+       stands in and passes in both modes on top-eco-u4.
 
 Note also these points:
 
-* The build ran both levels' sign-off and every ECO round from one ``make
-  signoff``, and its make still exited with an error, because the top
-  floorplan check of ``make own-checks`` failed on the utilization in
-  *Open misses*. Every other own check passed.
+* The build's ``make signoff`` exited with an error after its own checks,
+  because the top floorplan check of ``make own-checks`` failed on the
+  utilization in *Open misses*. Every other own check passed, the clock
+  uncertainty check among them.
 * Both rails of the top peak at the supply pins of ``u_key_memory_a``
   (VDD 1.71%, VSS 1.81%), so the top keeps 0.19 points of its 2.0%.
 * The tiles' Liberty views carry no on-chip variation. The top's
@@ -743,6 +738,6 @@ Note also these points:
   ``core_clk``. Use both when you time the tiles by their views. The views
   also hide the late derate from the setup checks at the tiles' pins, and
   only flat timing judges it.
-* DRC of top-eco-s4 ran on 188 of the unit's 936 windows. ASAP7 has no
+* DRC of top-eco-u4 ran on 188 of the unit's 936 windows. ASAP7 has no
   LVS deck, so LVS traced the metal to the cells' pins and extracted no
   device.

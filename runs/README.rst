@@ -691,8 +691,8 @@ holds later runs within 2% of them.
    * - tile-eco-u1, tile-eco-u2
      - ``attn_tile``
      - the two ECO rounds of that build, signed off (``SIGNOFF PASS
-       attn_tile: 26 passed`` with ``--record``), the same figures as
-       tile-eco-s2
+       attn_tile: 26 passed`` with ``--record`` and without the lock, then
+       ``27 passed`` with it), the same figures as tile-eco-s2
      - +7.5 (sign-off, SS)
      - 0
      - +6.0 (FF)
@@ -710,4 +710,28 @@ holds later runs within 2% of them.
      - 0
      - 0 (router)
      - not reported
+     - *Tile pin uncertainty build*
+   * - top-eco-u1, top-eco-u2
+     - ``vantaa_attn``
+     - the first two ECO rounds of that build, 105 and 22 cells added, 0
+       router markers
+     - +5.1 after the first, +12.4 after the second (each on sign-off's
+       parasitics)
+     - 0
+     - -2.3, then +5.1 (FF)
+     - 0
+     - 0 (router)
+     - not reported
+     - *Tile pin uncertainty build*
+   * - top-eco-u3, top-eco-u4
+     - ``vantaa_attn``
+     - the third and fourth rounds, which passed their source on unchanged,
+       signed off (``SIGNOFF OPEN vantaa_attn (not signed off): 27 passed;
+       open: sdc, goals`` with ``--record``)
+     - +20.1 (sign-off, SS)
+     - 0
+     - +5.1 (FF)
+     - not reported
+     - 0
+     - 4,479.0 (sign-off)
      - *Tile pin uncertainty build*

@@ -3,14 +3,24 @@ Tile pin uncertainty build
 
 This record covers the build of commit 9bce0c9, whose top constraints give
 the tiles' clock pins ``core_clk``'s 30 ps setup uncertainty as well as their
-18 ps hold uncertainty. It is one ``make -j3 signoff SIGNOFF_ARGS=--record
-NUM_CORES=8`` run on a fresh clone, with an empty ``build/`` and an empty
-``HOME``. The runs are named tile-u1, tile-eco-u1 and tile-eco-u2 for the
-tile, and top-u1 and top-eco-u1 to top-eco-u4 for the top.
+18 ps hold uncertainty. It began as one ``make -j3 signoff
+SIGNOFF_ARGS=--record NUM_CORES=8`` run on a fresh clone, with an empty
+``build/`` and an empty ``HOME``. The runs are named tile-u1, tile-eco-u1
+and tile-eco-u2 for the tile, and top-u1 and top-eco-u1 to top-eco-u4 for
+the top.
 
-The top of this build is not signed off. The make was stopped during the
-top's ECO rounds, and the top's views, its sign-off, the own checks and the
-hand-off did not run. *Open items* below gives what is left.
+The make was stopped during the top's second ECO round. The build was taken
+up in the same build folder. ``scripts/run_stage.sh`` ran the top's ECO
+stage again with the same inputs (hash 0bb4ad809dd3), the same 14 threads
+and ``ECO_FIRST_SOURCE=eco``, so that its rounds two to four started from
+the saved first round, and it stamped the stage. The checkout was then
+brought to commit bd7c322, which changes no input of a layout stage, and
+the same make command found every layout stage up to date and ran the
+top's views, sign-off at both levels and the own checks. ``make
+own-checks-cases`` and ``make handoff`` followed on the same folder. The
+lock check needs the specification's lock beside the checkout, which the
+first part's tile sign-off did not find (``N/A lock``, 26 passed) and the
+second part's did.
 
 What changed since the SRAM setup derate build
 ----------------------------------------------
@@ -61,6 +71,19 @@ schedules them, and took 2.5 and 2.7 times as long.
    * - top route, final (top-u1)
      - 8
      - 6,358, 339
+   * - top ECO round one with its extraction (top-eco-u1)
+     - 14
+     - about 4,600
+   * - top ECO rounds two to four with their extractions (top-eco-u2 to
+       top-eco-u4)
+     - 14
+     - 5,920
+   * - top views
+     - 8
+     - 113
+   * - tile and top sign-off, side by side
+     - 8 each
+     - 1,000 and 3,600
 
 A first attempt, on commit 871e3b1, gave the pins both values in one
 ``set_clock_uncertainty`` command. OpenSTA takes one value a command and
@@ -124,10 +147,73 @@ before. The figures are the round script's, on those parasitics.
      - -2.3, +5.1
      - 0
      - 22, 4
-     - not reached
+     - 0
+   * - top-eco-u3
+     - +12.4, unchanged
+     - +5.1, unchanged
+     - 0
+     - none
+     - 
+   * - top-eco-u4
+     - +12.4, unchanged
+     - +5.1, unchanged
+     - 0
+     - none
+     - 
 
-The second round's figures after repair are its estimate before routing.
-The stop came while it routed, so top-eco-u2 has no routed database.
+The figures after repair are each round's estimate before routing. The
+third and fourth rounds found every target met and passed the database on
+unchanged, so the top closed in two rounds, as in the SRAM setup derate
+build.
+
+Top sign-off
+------------
+
+The top's sign-off ran on top-eco-u4 with ``--record``. It ended in
+``SIGNOFF OPEN vantaa_attn (not signed off): 27 passed; open: sdc, goals``.
+The ``goals`` item is the die area, and the ``sdc`` items are the two
+``tool:`` rows of *Sign-off's uncertainty items* below. The tile's sign-off
+ended in ``SIGNOFF PASS attn_tile: 27 passed``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-eco-s4 (SRAM setup derate build)
+     - top-eco-u4 (this build)
+   * - setup at SS
+     - +4.6 ps, ``kv_data[55]``
+     - +20.1 ps, ``kv_data[50]``
+   * - hold at FF
+     - +4.2 ps
+     - +5.1 ps, into ``u_query_memory_b``
+   * - recovery at SS
+     - +977 ps
+     - +983 ps
+   * - ``core_clk`` mean arrival, SS, TT, FF
+     - 565.3, 442.0, 371.8 ps
+     - 569.3, 445.3, 375.2 ps
+   * - port registers off the mean, at most, SS
+     - 40.2 ps
+     - 43.4 ps
+   * - power at TT
+     - 147.2 mW
+     - 147.1 mW
+   * - IR drop, VDD and VSS
+     - 1.71%, 1.81%
+     - 1.71%, 1.81%
+   * - cell area of the top's own cells
+     - 4,496.4 um2
+     - 4,479.0 um2
+   * - wire length
+     - 310,765 um
+     - 307,661 um
+   * - DRC
+     - clean in 188 of 936 windows
+     - clean in 188 of 936 windows
+
+``runs/signoff.csv`` holds the figures that both runs wrote. The tile's
+equal those of tile-eco-s2.
 
 Setup at the tiles' input pins
 ------------------------------
@@ -220,10 +306,56 @@ after the rework. It still failed ``uncertainty/func`` and
 ``uncertainty/shift`` with ``apb_clk setup: 0.03 ns (above 0 and at least
 0.3)``, so the ``tool:`` rows stay.
 
+Own checks and hand-off
+-----------------------
+
+``make own-checks`` on tile-eco-u2 and top-eco-u4 failed on the top's
+utilization alone (40.4% against 53%, a pending row). The other checks
+passed, with these figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - top-eco-s4
+     - top-eco-u4
+   * - flat timing, setup and hold at SS, hold at FF
+     - +7.5, +24.3, +4.2 ps
+     - +7.5, +24.2, +5.1 ps
+   * - flat timing, SRAM setup at SS
+     - +274.4 ps
+     - +163.3 ps, at ``u_key_memory_a``'s ``ce_in``
+   * - ``core_clk`` mean at the tiles' registers, flat, SS and FF
+     - 796.9, 521.8 ps
+     - 779.8, 507.2 ps
+   * - scan shift
+     - 109 chains clean
+     - 109 chains clean
+   * - SLVT share of the top
+     - 25.9%
+     - 26.0%
+   * - slice registers off their sites
+     - none
+     - none
+   * - clock uncertainty check, both modes
+     - not run
+     - pass, 984 tile inputs timed
+   * - top utilization
+     - 40.5%
+     - 40.4%
+
+``make own-checks-cases`` caught all 12 deliberate faults, the two of the
+clock uncertainty check among them. ``make handoff`` collected both levels
+at commit bd7c322, with ``runs/signoff.csv`` changed by this build's
+record, and every file has the checksum of its manifest. The collected top
+SDCs give the tiles' clock pins both lines, and the resolved files spell
+them out for each pin. The resolved SDCs time the final netlists as the
+originals do in both modes.
+
 Open items
 ----------
 
-* The top's ECO rounds (top-eco-u1 to top-eco-u4), its views, its sign-off,
-  the own checks, the own checks' faults and the hand-off have not run on
-  this build. The figures of ``README.rst`` and ``doc/integration.rst``
-  remain those of the SRAM setup derate build.
+* The die area goal and the top's utilization stay listed misses, as in the
+  SRAM setup derate build.
+* The two ``tool:`` rows of the ``sdc`` check stay, with ``make
+  uncertainty-check`` standing in.
