@@ -213,7 +213,12 @@ ended in ``SIGNOFF PASS attn_tile: 27 passed``.
      - clean in 188 of 936 windows
 
 ``runs/signoff.csv`` holds the figures that both runs wrote. The tile's
-equal those of tile-eco-s2.
+equal those of tile-eco-s2. A second sign-off run of each level without
+``--record``, each in a folder of its own and beside CI, passed the
+``record`` check and ended in ``SIGNOFF PASS attn_tile: 28 passed`` and
+``SIGNOFF OPEN vantaa_attn (not signed off): 28 passed; open: sdc,
+goals``. The top's run took 82 minutes on five threads, DRC being 4,911 s
+of it.
 
 Setup at the tiles' input pins
 ------------------------------
